@@ -1,0 +1,94 @@
+package ilc_pkg;
+
+  // sizes
+  localparam int PORTS = 2;
+  localparam int CHANNELS = 4;
+  localparam int REGIONS = 8;
+  localparam int BANK_ENTRIES = 128;
+  localparam int FABRIC_RING_ENTRIES = 112;
+  localparam int COPY_RING_ENTRIES = 16;
+  localparam int WRITE_BUFFER_BEATS = 16;
+  localparam int PAGE_INDEX_BITS = 20;
+
+  // AXI responses
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [1:0] RESP_DECERR = 2'b11;
+
+  // one layout of a region: granule 256 B << granule, channels in mask, start page in every channel
+  typedef struct packed {
+    logic [2:0] granule;
+    logic [3:0] mask;
+    logic [21:0] channel_base;
+  } layout_t;
+
+  typedef struct packed {
+    logic enable;
+    logic [27:0] base_page;
+    logic [27:0] limit_page;
+    layout_t layout;
+  } descriptor_t;
+
+  // migration states, as the station reports them
+  typedef enum logic [2:0] {
+    MIG_IDLE = 3'd0,
+    MIG_DRAIN = 3'd1,
+    MIG_COPY = 3'd2,
+    MIG_DONE = 3'd3,
+    MIG_FAILED = 3'd4
+  } migration_state_t;
+
+  // station to region unit
+  typedef enum logic [2:0] {
+    STATION_DESCRIPTOR = 3'd0,
+    STATION_MIGRATION_START = 3'd1,
+    STATION_MIGRATION_RESTORE = 3'd2,
+    STATION_PAGE_RECORDED = 3'd3,
+    STATION_RESTORE_END = 3'd4
+  } station_message_kind_t;
+
+  // region unit to station
+  typedef enum logic [2:0] {
+    UNIT_RESTORE_REQUEST = 3'd0,
+    UNIT_PAGE_DONE = 3'd1,
+    UNIT_MIGRATION_DONE = 3'd2,
+    UNIT_MIGRATION_FAILED = 3'd3,
+    UNIT_DUMP_DESCRIPTOR = 3'd4,
+    UNIT_DUMP_MIGRATION = 3'd5,
+    UNIT_DUMP_END = 3'd6
+  } unit_message_kind_t;
+
+  typedef struct packed {
+    logic [2:0] kind;
+    logic [2:0] region;
+    descriptor_t descriptor;
+    layout_t target;
+    migration_state_t state;
+    logic [PAGE_INDEX_BITS-1:0] pointer;
+  } sync_message_t;
+
+  // command into a channel's command FIFO
+  typedef struct packed {
+    logic write;
+    logic [33:0] addr;
+    logic [3:0] len;
+    logic copy_ring;
+  } channel_command_t;
+
+  // one read fragment as granted: 2 to 16 channel beats in one bank
+  typedef struct packed {
+    logic [1:0] channel;
+    logic [6:0] entry;
+    logic [4:0] beats;
+  } read_fragment_t;
+
+  // a fabric read as granted, error reads included (no fragments)
+  typedef struct packed {
+    logic [7:0] id;
+    logic [7:0] len;
+    logic [1:0] resp;
+    logic [1:0] fragments;
+    read_fragment_t [1:0] fragment;
+  } read_grant_t;
+
+endpackage
