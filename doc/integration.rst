@@ -1,0 +1,192 @@
+===================================
+Julgoldite-ILC integration notes
+===================================
+
+Julgoldite-ILC is delivered as one hard block for the SoC top. It is a 2:1 rectangle of about 233 by 117 um of
+core, with the fabric pins on the north edge, the channel pins on the south edge, and the ring, clock, reset and
+test pins on the west edge. The east edge has no pins. The block routes its signals on M1 to M7 and carries its
+power straps on M8 and M9. This note lists what the chip has to provide and connect. The behaviour at the pins is
+specified in the interface document (*Julgoldite-ILC interface*).
+
+Clocks
+======
+
+.. list-table:: Clock pins
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Pin
+     - Frequency
+     - Source and requirements
+   * - ``fclk``
+     - 1.125 GHz
+     - Fabric PLL output, the clock of the fabric masters on ``fab0_*`` and ``fab1_*``.
+   * - ``mclk``
+     - 1.066 GHz
+     - Memory PLL output at the LPDDR5X command clock rate, the clock of the four channel controllers.
+   * - ``rclk``
+     - 200 MHz
+     - Configuration ring clock.
+   * - ``tclk``
+     - 100 MHz
+     - Tester clock for scan shift and for the ring domain in capture. It may stop in functional mode.
+
+The four clocks are asynchronous to each other and the block assumes no phase relation between them. The PLL
+clocks go to the pins directly, because each fast clock passes through an OCC inside the block. The block's clock
+trees take at most 350 ps from each clock pin to the farthest flop or SRAM pin, with at most 80 ps of skew within
+``fclk`` and within ``mclk``. The chip's tree balances the fabric and channel logic on its side against the
+insertion delay given in the block's timing views.
+
+Resets
+======
+
+``rst_fabric_n``, ``rst_memory_n`` and ``rst_ring_n`` are active low and may be asserted and released at any time,
+asynchronously to all clocks. Each must stay asserted for at least 40 ns while all clocks run. They can be used
+one at a time:
+
+* ``rst_fabric_n`` goes with the reset of the fabric masters on both ports, which lose the responses owed to them.
+* ``rst_memory_n`` must also reset the four channel controllers, which share it.
+* ``rst_ring_n`` goes with the reset of the configuration ring.
+
+A memory reset alone can lose posted writes that were already acknowledged. Software that needs its data after a
+memory reset has to write them again. In test mode the block's reset synchronizers pass the pin levels through,
+so the test controller drives the resets directly.
+
+Parameters
+==========
+
+The block is hardened with the default parameters. A change needs a new run of the whole flow.
+
+.. list-table:: Parameters
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Parameter
+     - Default
+     - Use
+   * - ``RING_STATION``
+     - 1
+     - Station number on the configuration ring. It must differ from the numbers of all other stations on the
+       ring.
+   * - ``OUTSTANDING_READS``
+     - 16
+     - Read tracker entries per fabric port, from 12 to 20. Fewer entries cost read rate (about 0.87 beats per
+       cycle at 12), and more entries cost area.
+
+Fabric ports
+============
+
+``fab0_*`` connects to the fabric's port for the west half of the north edge and ``fab1_*`` to the east half, each
+grouped AW, W, B, AR, R from west to east. Both are AXI4 slave ports on ``fclk`` with registers at the pins. The
+block budgets 445 ps of input delay and 400 ps of output delay for the fabric side. The masters must not expect
+``EXOKAY``, since exclusive accesses are answered ``OKAY``.
+
+Channel ports
+=============
+
+``chN_*`` connects to channel controller N, with channels 0 to 3 from west to east on the south edge. The ports run
+on ``mclk`` with registers at the pins, and the block budgets 375 ps each way for the controller side. The
+controller must meet the rules of the interface document's section *Requirements on the channel controller*. A
+stock controller most often needs changes for two of them. It must take read commands past a write that waits
+for its data, and it must accept a write command before its data.
+
+Configuration ring
+==================
+
+``ring_in_*`` comes from the previous station and ``ring_out_*`` goes to the next. Each packet spends one ``rclk``
+cycle in the block, whether it is passed on or answered. The block budgets 2.0 ns each way on the ring. During a
+ring reset the block drops the packets that reach it, so the ring master should not send while ``rst_ring_n`` is
+asserted.
+
+Software brings the block up by writing the region registers and polling ``STATUS.sync_busy`` until it reads 0.
+All regions are disabled after reset, and fabric accesses get ``DECERR`` until then.
+
+Scan and OCC
+============
+
+.. list-table:: Test pins
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Pin
+     - Connection
+   * - ``test_mode``
+     - From the chip's test controller. 0 in functional mode.
+   * - ``scan_en``
+     - From the test controller. 0 in functional mode.
+   * - ``test_domain``
+     - Selects the fast domain that captures: 0 ``fclk``, 1 ``mclk``.
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - Sixteen scan chains, each within one clock domain, shifted on ``tclk``.
+
+The chains are in the scan-inserted netlist of the hand-off. The OCC control flops are not on any chain.
+
+In capture the tester fires one fast domain per pattern. It keeps ``tclk`` low while ``scan_en`` changes and waits
+at least 20 PLL periods between the fall and the rise of ``scan_en``, in which the selected OCC gives two pulses
+at the PLL rate. Patterns for the ring domain pulse ``tclk`` in capture. Paths between ``fclk`` and ``mclk`` are
+not tested at speed, because only one fast domain fires per pattern.
+
+Power
+=====
+
+The block's grid has M1 and M2 rails and straps on M8 and M9, and it is fed at points that stand for the chip's
+bumps. The block keeps its static IR drop within 3% on each rail, counting each SRAM at 3 mW. That is the block's
+share, and the drop of the chip's grid adds to it. The 3 mW per SRAM rests on a typical-only SRAM model and is
+an estimate.
+
+Hand-off views
+==============
+
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - Layout of the block with the standard cells merged in. The kit's SRAM model has no layout, so the eight
+       macro cells are empty in the GDS and the chip merge supplies the memory layout.
+   * - LEF
+     - Abstract with pins, blockages and the power pins.
+   * - Liberty
+     - Timing model of the block at the SS and FF corners.
+   * - Netlist
+     - The routed, scan-inserted Verilog netlist.
+   * - SPEF
+     - Parasitics extracted from the routed block.
+   * - SDC
+     - Constraints for the three modes (functional, shift and capture).
+
+The routed database, the scan-inserted netlist, the three-mode constraints and the OCC pulse results are handed
+over with these views.
+
+Building
+========
+
+The build runs from a clean checkout with the installed tools. ``tools/README.rst`` says which tool runs each
+step and their versions. All results go to ``build/``, which is not committed.
+
+.. list-table:: Make targets
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - Result
+   * - ``make synth``
+     - Synthesized netlist.
+   * - ``make floorplan``
+     - Floorplan with pins, macros, taps, power grid and scan flops.
+   * - ``make place``
+     - Placement through detailed placement, with the timing report and the layout picture.
+   * - ``make ci-flow``
+     - Synthesis through global placement, as CI runs it.
+   * - ``make eqcheck``
+     - Equivalence of the last netlist of that flow with the RTL.
+   * - ``make floorplan-check``
+     - The placed design and the flow settings held against the floorplan and scan targets.
+   * - ``make model``
+     - The protocol models.
+   * - ``make bench``
+     - The testbench runs on the RTL.
+   * - ``make signoff``
+     - Every level rebuilt from a clean checkout to GDS, then the sign-off run and the project's own checks.
