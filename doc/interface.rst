@@ -134,8 +134,8 @@ of that ID, and beats of different IDs may interleave at beat level. The beats o
 and the last one carries ``RLAST``. Error responses keep these rules, so an error read waits for earlier reads of
 its ID.
 
-W beats follow AW order, as AXI4 has no write ID. W beats may arrive before their AW, and a port takes up to 16
-beats ahead of their addresses.
+W beats follow AW order, as AXI4 has no write ID. W beats may arrive before their AW, and a port takes them while
+its 16-beat write buffer has room.
 
 Writes of one port take effect in AW order, whatever their IDs. Reads and writes are not ordered against each
 other, on one port or across ports.
@@ -177,18 +177,20 @@ between the ports, and the order in which the ports get them is free. Two rules 
 
 * A fabric read that lacks reorder bank space keeps its turn, and no other fabric read may reserve space in the
   banks that it needs until it is granted. With ``RREADY`` high on both ports, it waits only until the reads
-  already granted into those banks have returned.
+  already granted into those banks have returned. When the waiting read is the only read of its port in flight,
+  outside a migration and without register writes, at most one read of the other port whose AR handshake came
+  after the waiting read's AR handshake is presented before it on a channel that it needs.
 * Bank space is not given twice. A granted read always returns its own data.
 
 Ready and back-pressure
 -----------------------
 
-``AWREADY``, ``WREADY`` and ``ARREADY`` are low while ``rst_fabric_n`` or ``rst_memory_n`` is asserted, and stay
-low after a reset until the port can take transfers again, as `Resets`_ states. Because the ready signals are
+``AWREADY``, ``WREADY`` and ``ARREADY`` are low while ``rst_fabric_n`` or ``rst_memory_n`` is asserted, and stay low
+after a reset until the port can take transfers again, as `Resets`_ states. Because the ready signals are
 registered, a transfer may still be accepted at the first two ``fclk`` edges after the assertion. ``BVALID`` and
-``RVALID`` are low while ``rst_fabric_n`` is asserted. Outside reset the ports may hold any ready signal low for back-pressure. An
-``RREADY`` held low stalls only the reads of that port, and a ``BREADY`` held low only its writes. Neither stops a
-migration.
+``RVALID`` are low while ``rst_fabric_n`` is asserted. Outside reset the ports may hold any ready signal low for
+back-pressure. An ``RREADY`` held low stalls only the reads of that port, and a ``BREADY`` held low only its writes.
+Neither stops a migration.
 
 Address mapping
 ===============
@@ -334,7 +336,8 @@ A request is answered with an error response (kind 3, data 0) that changes nothi
 Register map
 ------------
 
-All registers are 32 bits wide and reset to 0, and unused bits read 0. All regions therefore start disabled. The region registers repeat for r = 0 to 7 at a stride of 16 bytes.
+All registers are 32 bits wide and reset to 0, and unused bits read 0. All regions therefore start disabled. The
+region registers repeat for r = 0 to 7 at a stride of 16 bytes.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -525,9 +528,9 @@ alone and for any set of them together.
 Fabric reset alone
 ------------------
 
-The state of the ``fclk`` logic is cleared. Responses owed to the fabric at the reset are lost. The memory side finishes
-every command that was queued or already presented. The missing write beats of a write command are sent with
-``wmask`` 0, with ``wlast`` on the last beat. Read beats still owed by the channels are taken and discarded.
+The state of the ``fclk`` logic is cleared. Responses owed to the fabric at the reset are lost. The memory side
+finishes every command that was queued or already presented. The missing write beats of a write command are sent
+with ``wmask`` 0, with ``wlast`` on the last beat. Read beats still owed by the channels are taken and discarded.
 
 Writes that were acknowledged before the reset are kept. A write that was not acknowledged may have been applied
 in whole, in part or not at all.
@@ -636,8 +639,8 @@ The latencies are measured without contention, with one transfer at a time in an
      - at least 0.98
    * - ``request_latency_cycles``
      - Time from the ``fclk`` edge of the AR or AW handshake to the ``mclk`` edge after which ``chN_cmd_valid`` is
-       first high with that request's command, divided by the ``fclk`` period. For two fragments, the later command. The
-       largest value of the run.
+       first high with that request's command, divided by the ``fclk`` period. For two fragments, the later command.
+       The largest value of the run.
      - at most 12
    * - ``return_latency_cycles``
      - Time from the ``mclk`` edge that takes the last channel beat (``rvalid`` and ``rlast``) of a burst's last
