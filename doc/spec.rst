@@ -258,12 +258,14 @@ Request crossbar
 ================
 
 The crossbar chooses among five requesters, which are the read and write queue heads of both ports and the copy
-engine. The copy engine joins port 1's input through a 2:1 arbiter after both issue stages. A held port 1
-request does not block copy traffic. The crossbar makes one decision per cycle for all four channels, with one
-rotating priority over its inputs. It grants all fragments of a request in the same cycle or none of them. It
-checks the port's read tracker and reserves the reorder space of the fragments in the same decision, and the
-two ports cannot spend the same bank entries. A port's grant is final only when the crossbar has taken the whole
-request.
+engine. The copy engine's requests enter beside port 1's, after both issue stages, so that a held port 1 request
+does not block copy traffic. The crossbar makes one decision per cycle for all four channels and grants at most
+one request in it. One rotating priority runs over the five requesters in the order port 0 read, port 0 write,
+port 1 read, port 1 write, copy engine, and after a grant it moves to one past the granted requester. All
+fragments of a request are granted in the same cycle or none of them. The decision checks the port's read
+tracker, the command FIFO room, the write-grant rule below and the bank space of each fragment, and it reserves
+that space, so the two ports cannot spend the same bank entries. A port's grant is final only when the crossbar
+has taken the whole request.
 
 Because there is one decision for all channels, all channels see the same order between the ports. When both
 ports write one address in the same cycle, the later grant wins on all of them. Independent per-channel
@@ -285,10 +287,13 @@ From the start of a drain to the end of a migration, fabric writes are store-and
 once all its W beats sit in the port's write buffer. Otherwise a cut-through write whose data depend on a held read
 would block the copy behind it in a channel's write order.
 
-Reads get bank space by a starvation rule. When the fabric read that holds the priority lacks bank space, it keeps
-the priority, and no other fabric read may reserve entries in the banks that it needs until it is granted.
-Without the rule, a stream of short reads on one port takes each entry as it frees, and a longer read on the
-other port does not fit for as long as the stream lasts.
+Reads get bank space by a starvation rule. The requester that holds the priority is the first one from the
+pointer on that has a request waiting. When it is a fabric read that lacks bank space, the pointer stays on it,
+and no other fabric read may reserve entries in any bank that it needs until it is granted. Writes, the copy
+engine and reads to other banks are still granted meanwhile. Without the rule, a stream of short reads on one
+port takes each entry as it frees, and a longer read on the other port does not fit for as long as the stream
+lasts. With it, the other port's read queue can pass the long read at most once, in the round of the priority
+before the pointer reaches it.
 
 Each layout change bumps an epoch in the region unit. A descriptor write, a migration start, a recorded page, the
 end of a migration and a failure are all layout changes. A request that was mapped under an older epoch is mapped
@@ -630,10 +635,82 @@ Verification
 ============
 
 A Python reference model covers the mapping, the split into fragments, per-ID order, the page state of a migration
-and the refusal rules. Two Murphi models, one of the migration messages and one of the issue pipeline cycle by
-cycle, check the ordering and replay rules. The models document describes them and what they found.
+and the refusal rules.
 
-The self-checking testbench is written from the interface document by an engineer who did not write the RTL. Its
+Protocol models
+---------------
+
+The ordering and replay rules of the issue loop and the migration were model-checked in Murphi before their RTL
+was written. The models document describes both models in full. The issue model works cycle by cycle with one
+crossbar decision per step. It has both ports' queue heads and the copy engine, two channels with their command
+lists, fabric rings of three entries and a one-chunk copy ring, read trackers of two entries, write buffers of two
+bursts, the write-grant rule, store-and-forward and the hold of the page under copy. It checks that bank entries
+are never over-allocated, that all channels see one grant order, that a long read is passed at most once, and that
+nothing deadlocks. The migration model works at the level of messages, with one region of two pages, a DMA master
+whose write data come from a read of the region, PAGE_DONE and PAGE_RECORDED, and one fabric reset at any time. It
+checks that every read returns an allowed value, that the unit's pointer never runs ahead of the station's, that
+no state receives a message it does not expect, and that nothing deadlocks. Each model runs in under 3 seconds.
+
+Each fix has a switch, and with the switch off the models give these counterexamples:
+
+.. list-table:: Model counterexamples
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Trace
+     - Unfixed design and result
+     - Fix that removes it
+   * - C1
+     - Per-channel arbiters grant the R1 write pair in opposite orders on the two channels, and the two writes to
+       the same bytes end as half of each.
+     - One decision for all channels.
+   * - C2
+     - Per-channel arbiters grant the second fragments of two crossed reads first. Both banks fill, the first
+       fragments find no space, and the second fragments cannot be merged before them, so no entry frees.
+     - All fragments of a request granted together.
+   * - C3
+     - Without the priority hold, a stream of one-entry reads keeps passing a three-entry read.
+     - Priority hold for the fabric read that lacks space.
+   * - C4
+     - A drain that holds the region waits for the data of a DMA write, and the data wait for a held read.
+     - DRAIN holds nothing.
+   * - C5
+     - A cut-through DMA write granted during the drain blocks the copy write on its channel, while its data wait
+       for a read of the page under copy.
+     - Store-and-forward from the start of the drain to the end of the migration.
+   * - C6
+     - The unit releases a page when it sends PAGE_DONE. A write to the page is acknowledged in the new layout, a
+       fabric reset drops the message, and the restored unit copies the page again over the write.
+     - Release only on PAGE_RECORDED.
+
+The model writer had to decide several points that the architecture left open. They bind the RTL as well:
+
+* The copy engine is a fifth requester in the one rotating priority, which moves to one past the granted
+  requester.
+* The priority hold works as described in the crossbar section. It blocks only fabric reads that need a bank that
+  the holder needs.
+* The write-grant rule counts W data in the port buffer as inside the block. A store-and-forward write and a copy
+  write therefore always meet it, while a cut-through write without its data blocks all later writes on its
+  channel, copy writes included.
+* The merge may take a read's first fragment before its second has arrived, but not the second before the first.
+  Rings free in reservation order.
+* DRAIN waits for the writes that were granted and still had data outstanding when the start reached the region
+  unit. Writes granted during DRAIN are store-and-forward and need no wait.
+* The station does not tell DRAIN from COPY. After a fabric reset, a running migration at pointer P resumes in
+  COPY at P, since the reset has emptied the fabric side and a drain would end at once. A restored pointer equal
+  to the page count resumes in DONE, and the unit sends its end message again, which the station ignores as a
+  duplicate.
+* The unit ignores PAGE_RECORDED and a start while it is being restored. The station ignores a PAGE_DONE for a
+  page that it has already recorded.
+
+The models leave out the memory and ring resets and the station's restore from the unit, copy read errors, the
+epoch replay (the mapping is taken at grant time), W beats ahead of their AW, AXI IDs, R stalls, four channels,
+pages of more than one chunk, and the real sizes. The controller is assumed to meet the interface's requirements.
+
+Testbench
+---------
+
+The self-checking testbench is written from the interface document by someone other than the RTL's authors. Its
 channel model makes the 110-cycle round trip. Each run is one plusargs entry.
 
 .. list-table:: Testbench runs
@@ -677,6 +754,8 @@ Known limitations
   station does not refuse it.
 * A fabric reset that starts while the station is still being restored after a ring reset leaves the descriptors
   not defined.
+* A resume from FAILED that goes straight to COPY could meet the R3 deadlock with a cut-through write granted
+  while the migration was stopped. A resume through DRAIN avoids it, and the interface allows either.
 * No zero-delay simulation can show a crossing that samples a multi-bit change half-way. The 8-bit Gray count
   of the reorder banks is covered by its design and by runs that wrap it many times, not by a test that fails on
   the older pointer.
