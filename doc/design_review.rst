@@ -5,8 +5,9 @@ Julgoldite-ILC design review
 The architecture was reviewed before any design work by readers who had only the requirements and the
 architecture. Each of them hunted one kind of failure: ordinary operation, limits, errors and mode changes, and the
 budgets. They worked concrete cases through the design and reported only faults that they could show. A second
-review of the changed architecture found R15 to R20. The fixes are part of the specification, and each row names
-the testbench run or flow check that covers it.
+review of the changed architecture found R15 to R20. The protocol models and the work on the specification added
+the last two tables. The fixes are part of the specification, and each row names the testbench run or flow check
+that covers it.
 
 First review
 ============
@@ -210,3 +211,102 @@ Second review
      - When the fabric read that has the priority lacks bank space, it keeps the priority, and no other fabric
        read may reserve entries in the banks that it needs until it is granted.
      - ``+test=collide``, the long read completes within a stated bound.
+
+Protocol models
+===============
+
+The Murphi models of the issue pipeline and of the migration messages were run with each fix switched off. Every
+counterexample below matches a finding above or extends one, and each became a testbench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - Per-channel arbiters grant the R1 write pair in opposite orders on the two channels. The two writes to the
+       same bytes end as half of each, and with a full write buffer the W streams hang.
+     - high
+     - One crossbar decision for all channels (R1).
+     - ``+test=collide``, the R1 pair in one cycle at both phases, with the result checked as one whole write on
+       both channels.
+   * - M2
+     - Two reads cross like the R1 pair. Per-channel arbiters grant both second fragments first and fill both
+       banks, the first fragments find no space, and the second fragments cannot be merged before their first
+       ones, so no entry ever frees.
+     - high
+     - All fragments of a request are granted together or none, with their bank space checked in the same
+       decision (R1, R2).
+     - ``+test=collide``, both ports reading at the R1 offsets with the banks filled to the last fragment.
+   * - M3
+     - Without the priority hold, a stream of one-entry reads passes a three-entry read again and again.
+     - medium
+     - Priority hold (R20). With it the long read is passed at most once.
+     - ``+test=collide``, short-read stream against an eight-beat read in a one-channel region.
+   * - M4
+     - A drain that holds the region waits for the data of a DMA write granted before the start, and the data
+       wait for a held read of the region.
+     - high
+     - DRAIN holds nothing (R3).
+     - ``+test=migrate``, the start landing between the DMA write's grant and its read data.
+   * - M5
+     - A cut-through DMA write granted during the drain blocks the copy write on its channel, while its data wait
+       for a read of the page under copy.
+     - high
+     - Store-and-forward from the start of the drain to the end of the migration (R3).
+     - ``+test=migrate``, a DMA whose destination shares the copy's new channel and whose source is the page
+       under copy.
+   * - M6
+     - The unit releases a page when it sends PAGE_DONE. A write to the page is acknowledged in the new layout, a
+       fabric reset drops the message, and the restored unit copies the page again over the write.
+     - high
+     - Release only on PAGE_RECORDED (R18).
+     - ``+test=migrate_fault``, a fabric reset right after a page's last copy write, with a write to that page
+       acknowledged after it.
+
+Open points
+===========
+
+These cases were found while the specification was written. They have no fix yet, and the specification states
+the resulting behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - O1
+     - A page's copy writes are presented on the channel port, the station records the next pointer, and then a
+       memory reset clears the controller before it has executed them. Only the page at the pointer is copied
+       again, so the page before it keeps whatever its new-layout location held.
+     - medium
+     - None yet. Without a write completion signal from the controller the block cannot tell which copy writes
+       were executed. The interface states that such pages are undefined after a memory reset.
+     - Not covered.
+   * - O2
+     - A migration in FAILED is resumed by a new start for the same region. If the resume goes straight to COPY,
+       a cut-through write granted while the migration was stopped can block a copy write on its channel while
+       its data wait for a read of the held page, as in R3.
+     - high
+     - Proposed: a resume goes through DRAIN, like a new start. The interface allows either order of states.
+     - Not covered. The models leave out copy read errors.
+   * - O3
+     - A start for a region whose limit lies below its base, or which holds more than 2\ :sup:`20` pages, is not
+       refused, and the 20-bit pointer cannot walk it.
+     - low
+     - None yet. The interface leaves the result undefined.
+     - Not covered.
+   * - O4
+     - A fabric reset starts while the station is still being restored after a ring reset. The station has part
+       of the unit's dump, and the unit then asks to be restored from it.
+     - low
+     - None yet. The interface leaves the descriptors undefined, and software writes them again.
+     - Not covered.
