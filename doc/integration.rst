@@ -180,8 +180,8 @@ step and their versions. All results go to ``build/``, which is not committed.
      - Placement through detailed placement, with the timing report and the layout picture.
    * - ``make ci-flow``
      - Synthesis through global placement, as CI runs it.
-   * - ``make eqcheck``
-     - Equivalence of the last netlist of that flow with the RTL.
+   * - equivalence target
+     - Equivalence of the last netlist of that flow with the RTL. ``tools/README.rst`` gives its name.
    * - ``make floorplan-check``
      - The placed design and the flow settings held against the floorplan and scan targets.
    * - ``make model``

@@ -81,7 +81,7 @@ specification are kept in ``signoff/julgoldite_ilc.limits.toml``. The main ones 
      - At most 11 ``fclk`` cycles from the last read fragment in to the last beat out
    * - Throughput
      - One 256-bit beat per cycle in each direction on either port alone, when its traffic spans all four
-       channels under several AXI IDs (0.98 measured)
+       channels under several AXI IDs, taken as at least 0.98 beats per cycle in the workload run
 
 Units and data flow
 ===================
@@ -418,7 +418,7 @@ copy reads of a page wait until no old-layout write to that page is still in fli
 read round trip plus 16 ``mclk`` cycles for its write, about 125 ``fclk`` cycles. A page takes about 2,000
 cycles (1.8 us) and requests to it wait that long. A region of 1 MB (256 pages) takes about 0.46 ms.
 
-When all copy writes of page P have been presented on its channel port, the unit sends PAGE_DONE to the station.
+When all copy writes of page P have been presented on their channel ports, the unit sends PAGE_DONE to the station.
 The station records P + 1 and answers PAGE_RECORDED, and only then does the unit move the pointer and release the
 requests to page P. Channel order keeps these requests behind the copy. The order matters after a fabric reset.
 The unit then restores the pointer from the station and copies that page again, and this is only safe if no
@@ -443,8 +443,8 @@ The message stays stable while request or acknowledge is high.
 
 One message takes two synchronizations in each clock, about 5 ``fclk`` and 5 ``rclk`` cycles, or roughly 40 ns
 with the station's processing. The station sends descriptor changes one at a time, and eight changed regions are
-in effect after about 0.3 us. A restore carries eleven messages and takes about 0.45 us. The interface document gives
-looser bounds for both, for the testbench's watchdogs.
+in effect after about 0.3 us. A restore carries eleven messages and takes about 0.45 us. The interface document
+gives looser bounds for both, for the testbench's watchdogs.
 
 Each side restores the other after a reset. A region unit leaving reset asks the station for the
 descriptors, the migration state, the target and the pointer. A station leaving reset waits for the region unit to
