@@ -91,4 +91,51 @@ package ilc_pkg;
     read_fragment_t [1:0] fragment;
   } read_grant_t;
 
+  // return path: reorder bank state for the merge and the read trackers (fclk)
+  typedef struct packed {
+    logic [6:0] fabric_free;
+    logic [6:0] fabric_written;
+    logic [3:0] copy_free;
+    logic [4:0] copy_written;
+    logic pointers_zero;
+  } bank_status_t;
+
+  // a fragment offered to the merge lane of its bank
+  typedef struct packed {
+    logic [4:0] index;
+    logic [7:0] id;
+    logic [6:0] entry;
+    logic [4:0] beats;
+    logic final_fragment;
+  } lane_offer_t;
+
+  // beats of a read answered without bank data (error reads, reads ended by a memory reset)
+  typedef struct packed {
+    logic [4:0] index;
+    logic [7:0] id;
+    logic [1:0] resp;
+    logic [8:0] beats;
+  } error_offer_t;
+
+  // one R beat handed to the output of a port
+  typedef struct packed {
+    logic valid;
+    logic [4:0] index;
+    logic fragment_end;
+    logic read_end;
+  } beat_issue_t;
+
+  typedef struct packed {
+    logic [3:0] offer_valid;
+    lane_offer_t [3:0] offer;
+    logic error_valid;
+    error_offer_t error;
+  } tracker_offers_t;
+
+  typedef struct packed {
+    logic [3:0] offer_taken;
+    logic error_taken;
+    beat_issue_t issue;
+  } merge_progress_t;
+
 endpackage

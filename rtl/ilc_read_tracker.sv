@@ -1,0 +1,287 @@
+// Outstanding reads of one fabric port, with their fragments and reorder addresses.
+// Reads of one ID are chained in grant order and only the oldest one (the head) is offered to the merge, one
+// fragment at a time, to the lane of the fragment's bank. A fragment is offered once its first entry is written,
+// and fragments whose data are complete go first. Error reads, and the rest of every read owed when the memory
+// side is reset, go to the error lane, which answers them without bank data.
+module ilc_read_tracker
+  import ilc_pkg::*;
+#(
+  parameter int ENTRIES = 16
+) (
+  input  logic               fclk,
+  input  logic               scan_en,
+  input  logic               fabric_rst_n,
+  input  logic               memory_reset_seen,
+
+  // grants from the request crossbar
+  input  logic               grant_valid,
+  input  read_grant_t        grant,
+  output logic               ready,
+
+  // merge
+  input  bank_status_t [3:0] bank_status,
+  output tracker_offers_t    offers,
+  input  merge_progress_t    progress
+);
+
+  localparam int INDEX_BITS = $clog2(ENTRIES);
+  localparam logic [7:0] FABRIC_SIZE = 8'(FABRIC_RING_ENTRIES);
+
+  typedef logic [ENTRIES-1:0] entry_mask_t;
+  typedef logic [INDEX_BITS-1:0] entry_index_t;
+
+  function automatic entry_index_t lowest(input entry_mask_t mask);
+    lowest = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (mask[i]) begin
+        lowest = entry_index_t'(i);
+      end
+    end
+  endfunction
+
+  // first set bit at or after start, wrapping round
+  function automatic entry_index_t rotating(input entry_mask_t mask, input entry_index_t start);
+    entry_mask_t upper;
+    upper = mask & ~((entry_mask_t'(1) << start) - entry_mask_t'(1));
+    rotating = (upper != '0) ? lowest(upper) : lowest(mask);
+  endfunction
+
+  function automatic entry_mask_t one_hot(input entry_index_t index);
+    one_hot = entry_mask_t'(1) << index;
+  endfunction
+
+  function automatic entry_index_t after(input entry_index_t index);
+    after = (index == entry_index_t'(ENTRIES - 1)) ? '0 : index + entry_index_t'(1);
+  endfunction
+
+  // fields written at grant
+  read_grant_t entry [ENTRIES];
+
+  // state
+  entry_mask_t  valid;
+  entry_mask_t  head;
+  entry_mask_t  has_successor;
+  entry_mask_t  started;
+  entry_mask_t  failed;
+  entry_mask_t  second;
+  entry_mask_t  flags_valid;
+  entry_mask_t  data_started;
+  entry_mask_t  data_complete;
+  entry_index_t successor [ENTRIES];
+  logic [3:0]   beats_issued [ENTRIES];
+
+  // beats issued by the merge, taken a cycle late
+  beat_issue_t  issue;
+  entry_mask_t  issued;
+  entry_mask_t  retiring;
+  entry_mask_t  advancing;
+  entry_mask_t  promoted;
+
+  always_ff @(posedge fclk) begin
+    if (!fabric_rst_n) begin
+      issue <= '0;
+    end else begin
+      issue <= progress.issue;
+    end
+  end
+
+  assign issued = issue.valid ? one_hot(entry_index_t'(issue.index)) : '0;
+  assign retiring = issue.read_end ? issued : '0;
+  assign advancing = (issue.fragment_end && !issue.read_end) ? issued : '0;
+  assign promoted = (issue.valid && issue.read_end && has_successor[entry_index_t'(issue.index)]) ?
+                    one_hot(successor[entry_index_t'(issue.index)]) : '0;
+
+  // allocation
+  entry_index_t allocate_index;
+  entry_mask_t  allocating;
+  entry_mask_t  tail_match;
+  entry_mask_t  valid_next;
+
+  assign allocate_index = lowest(~valid);
+  assign allocating = grant_valid ? one_hot(allocate_index) : '0;
+
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      tail_match[k] = valid[k] && !has_successor[k] && !retiring[k] && (entry[k].id == grant.id);
+    end
+  end
+
+  assign valid_next = (valid & ~retiring) | allocating;
+
+  always_ff @(posedge fclk) begin
+    if (!fabric_rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= valid_next != '1;
+    end
+  end
+
+  // Entry fields hold for the whole life of a read, so each entry has its own clock gate.
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
+    logic entry_clock;
+
+    ilc_clock_gate u_gate (
+      .clk(fclk),
+      .enable(allocating[k]),
+      .test_enable(scan_en),
+      .gclk(entry_clock)
+    );
+
+    read_grant_t fields;
+
+    always_ff @(posedge entry_clock) begin
+      fields <= grant;
+    end
+
+    assign entry[k] = fields;
+  end
+
+  // data of the current fragment in its bank
+  read_fragment_t current [ENTRIES];
+
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      current[k] = entry[k].fragment[second[k]];
+    end
+  end
+
+  always_ff @(posedge fclk) begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      logic [6:0] free;
+      logic [7:0] written;
+      logic [7:0] offset;
+      free = bank_status[current[k].channel].fabric_free;
+      written = {1'b0, bank_status[current[k].channel].fabric_written};
+      if (current[k].entry >= free) begin
+        offset = {1'b0, current[k].entry - free};
+      end else begin
+        offset = {1'b0, current[k].entry} + FABRIC_SIZE - {1'b0, free};
+      end
+      data_started[k] <= offset < written;
+      data_complete[k] <= offset + {3'b000, current[k].beats} <= written;
+    end
+  end
+
+  // offers to the lanes
+  entry_mask_t     fragment_ready;
+  entry_mask_t     error_ready;
+  entry_mask_t     lane_complete [4];
+  entry_mask_t     lane_started [4];
+  entry_index_t    lane_pick [4];
+  entry_index_t    lane_start [4];
+  entry_index_t    error_pick;
+  entry_mask_t     taken;
+  logic [ENTRIES-1:0] has_fragments;
+  logic [ENTRIES-1:0] on_lane [4];
+
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      has_fragments[k] = entry[k].fragments != 2'd0;
+      for (int c = 0; c < 4; c++) begin
+        on_lane[c][k] = current[k].channel == 2'(c);
+      end
+    end
+  end
+
+  assign fragment_ready = valid & head & ~started & ~failed & has_fragments & flags_valid &
+                          {ENTRIES{!memory_reset_seen}};
+  assign error_ready = valid & head & ~started & (~has_fragments | failed) & {ENTRIES{!memory_reset_seen}};
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      entry_index_t   pick;
+      lane_complete[c] = fragment_ready & on_lane[c] & data_complete;
+      lane_started[c] = fragment_ready & on_lane[c] & data_started;
+      if (lane_complete[c] != '0) begin
+        pick = rotating(lane_complete[c], lane_start[c]);
+      end else begin
+        pick = rotating(lane_started[c], lane_start[c]);
+      end
+      lane_pick[c] = pick;
+      offers.offer_valid[c] = lane_started[c] != '0;
+      offers.offer[c].index = 5'(pick);
+      offers.offer[c].id = entry[pick].id;
+      offers.offer[c].entry = current[pick].entry;
+      offers.offer[c].beats = current[pick].beats;
+      offers.offer[c].final_fragment = second[pick] || (entry[pick].fragments == 2'd1);
+    end
+    error_pick = lowest(error_ready);
+    offers.error_valid = error_ready != '0;
+    offers.error.index = 5'(error_pick);
+    offers.error.id = entry[error_pick].id;
+    offers.error.resp = has_fragments[error_pick] ? RESP_SLVERR : entry[error_pick].resp;
+    offers.error.beats = {1'b0, entry[error_pick].len} + 9'd1 - {5'd0, beats_issued[error_pick]};
+  end
+
+  always_comb begin
+    taken = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (progress.offer_taken[c]) begin
+        taken = taken | one_hot(lane_pick[c]);
+      end
+    end
+    if (progress.error_taken) begin
+      taken = taken | one_hot(error_pick);
+    end
+  end
+
+  always_ff @(posedge fclk) begin
+    if (!fabric_rst_n) begin
+      for (int c = 0; c < 4; c++) begin
+        lane_start[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (progress.offer_taken[c]) begin
+          lane_start[c] <= after(lane_pick[c]);
+        end
+      end
+    end
+  end
+
+  // entry state
+  always_ff @(posedge fclk) begin
+    if (!fabric_rst_n) begin
+      valid <= '0;
+      head <= '0;
+      has_successor <= '0;
+      started <= '0;
+      failed <= '0;
+      second <= '0;
+      flags_valid <= '0;
+    end else begin
+      valid <= valid_next;
+      head <= (head & ~allocating) | promoted | (tail_match != '0 ? '0 : allocating);
+      has_successor <= (has_successor & ~allocating) | (grant_valid ? tail_match : '0);
+      second <= (second & ~allocating) | advancing;
+      flags_valid <= ~(allocating | advancing);
+      if (memory_reset_seen) begin
+        started <= (started & ~allocating & ~advancing & ~(has_fragments & ~failed)) | taken;
+        failed <= (failed & ~allocating) | (valid & has_fragments) |
+                  (grant.fragments != 2'd0 ? allocating : '0);
+      end else begin
+        started <= (started & ~allocating & ~advancing) | taken;
+        failed <= failed & ~allocating;
+      end
+    end
+  end
+
+  always_ff @(posedge fclk) begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      if (grant_valid && tail_match[k]) begin
+        successor[k] <= allocate_index;
+      end
+      if (allocating[k]) begin
+        beats_issued[k] <= '0;
+      end else if (issued[k]) begin
+        beats_issued[k] <= beats_issued[k] + 4'd1;
+      end
+    end
+  end
+
+  // grant rules
+  grant_needs_ready: assert property (@(posedge fclk) disable iff (!fabric_rst_n) grant_valid |-> ready);
+  one_tail_per_id: assert property (@(posedge fclk) disable iff (!fabric_rst_n)
+    grant_valid |-> $onehot0(tail_match));
+
+endmodule
