@@ -40,8 +40,11 @@ $(BUILD)/migration_r3.m: migration.m | $(BUILD)
 $(BUILD)/migration_record.m: migration.m | $(BUILD)
 	sed 's/^  FIX_RECORD_BEFORE_RELEASE : true;/  FIX_RECORD_BEFORE_RELEASE : false;/' $< > $@
 
+rumur:
+	command -v $(RUMUR) > /dev/null || { apt-get update && apt-get install -y rumur; }
+
 # checker
-$(BUILD)/%.c: $(BUILD)/%.m
+$(BUILD)/%.c: $(BUILD)/%.m | rumur
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
 $(BUILD)/%.checker: $(BUILD)/%.c
@@ -60,5 +63,5 @@ $(BUILD)/%.verdict: $(BUILD)/%.checker
 clean:
 	rm -f $(runs:%=$(BUILD)/%.*)
 
-.PHONY: all clean
+.PHONY: all clean rumur
 .PRECIOUS: $(BUILD)/%.m $(BUILD)/%.c $(BUILD)/%.checker
