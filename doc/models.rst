@@ -220,7 +220,7 @@ What the models leave out
 The models leave out the memory reset, the ring reset and the station's restore from the unit, copy read errors
 and FAILED, the epoch replay, W beats ahead of their AW, AXI IDs (each read is its own ID), R stalls (every R beat
 is taken in the end), the two-to-one join of the copy engine with port 1, pages of more than one chunk, four
-channels and the real sizes. Reviewer case R2 (two issue loops spending the same bank space) has no switch,
+channels and the real sizes. Review case R2 (two issue loops spending the same bank space) has no switch,
 because the model has one decision by construction, but the over-allocation check catches a decision that grants
 without space (we saw it fail with the space check removed). The controller is assumed to let reads pass a
 write that waits for data and to keep the order of commands to one address, as the interface requires.
