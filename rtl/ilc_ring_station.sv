@@ -421,10 +421,8 @@ module ilc_ring_station
               if (start_request) begin
                 refusal_reason <= REASON_NONE;
                 start_pending <= 1'b1;
-                if (resume) begin
-                  migration_state <= MIG_COPY;
-                end else begin
-                  migration_state <= MIG_DRAIN;
+                migration_state <= MIG_DRAIN;
+                if (!resume) begin
                   migration_region <= requested_region;
                   migration_target <= {requested_granule, requested_mask, requested_channel_base};
                   migration_pointer <= '0;
