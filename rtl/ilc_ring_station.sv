@@ -55,11 +55,11 @@ module ilc_ring_station
   localparam logic [1:0] FIELD_CHANNEL_BASE = 2'd3;
 
   // refusal reasons
-  localparam logic [3:0] REASON_NONE = 4'd0;
-  localparam logic [3:0] REASON_BUSY = 4'd1;
-  localparam logic [3:0] REASON_DISABLED = 4'd2;
-  localparam logic [3:0] REASON_ILLEGAL = 4'd3;
-  localparam logic [3:0] REASON_OVERLAP = 4'd4;
+  localparam logic [2:0] REASON_NONE = 3'd0;
+  localparam logic [2:0] REASON_BUSY = 3'd1;
+  localparam logic [2:0] REASON_DISABLED = 3'd2;
+  localparam logic [2:0] REASON_ILLEGAL = 3'd3;
+  localparam logic [2:0] REASON_OVERLAP = 3'd4;
 
   // restore sequence: eight descriptors, the migration, the end
   localparam logic [3:0] RESTORE_MIGRATION_STEP = 4'd8;
@@ -109,7 +109,7 @@ module ilc_ring_station
   logic [2:0]       migration_region;
   layout_t          migration_target;
   logic [PAGE_INDEX_BITS-1:0] migration_pointer;
-  logic [3:0]       refusal_reason;
+  logic [2:0]       refusal_reason;
 
   // restore and handshake state
   logic        restoring;
@@ -176,7 +176,7 @@ module ilc_ring_station
         WORD_MIG_CHANNEL_BASE: read_value[21:0] = requested_channel_base;
         WORD_MIG_COMMAND: read_value = '0;
         WORD_MIG_STATUS: begin
-          read_value = {20'd0, refusal_reason, 1'b0, migration_region, 1'b0, migration_state};
+          read_value = {21'd0, refusal_reason, 1'b0, migration_region, 1'b0, migration_state};
           read_only = 1'b1;
         end
         WORD_MIG_POINTER: begin
@@ -197,7 +197,7 @@ module ilc_ring_station
   logic [29:0] new_start;
   logic [29:0] new_end;
   logic        overlap;
-  logic [3:0]  start_reason;
+  logic [2:0]  start_reason;
 
   assign migration_running = migration_state == MIG_DRAIN || migration_state == MIG_COPY;
   assign resume = migration_state == MIG_FAILED && requested_region == migration_region;
