@@ -91,10 +91,58 @@ package ilc_pkg;
     read_fragment_t [1:0] fragment;
   } read_grant_t;
 
+  // request side
+  localparam int QUEUE_ENTRIES = 8;
+  localparam int WRITE_TRACKER_ENTRIES = 8;
+  localparam int WRITE_JOB_ENTRIES = 4;
+  localparam int BEAT_SEQUENCE_BITS = 13;
+
+  // fabric request as it leaves a queue
+  typedef struct packed {
+    logic [7:0] id;
+    logic [39:5] addr;
+    logic [7:0] len;
+    logic unsupported;
+    logic memory_error;
+  } request_t;
+
+  // one fragment of a mapped request
+  typedef struct packed {
+    logic [1:0] channel;
+    logic [33:0] addr;
+    logic [4:0] beats;
+  } fragment_t;
+
+  // request at the issue stage, resp other than OKAY when answered without a channel
+  typedef struct packed {
+    logic [7:0] id;
+    logic [7:0] len;
+    logic [1:0] resp;
+    logic held;
+    logic [3:0] channels;
+    logic [1:0] fragments;
+    fragment_t [1:0] fragment;
+  } mapped_request_t;
+
+  // write data sources of a channel
+  localparam logic [1:0] SOURCE_PORT0 = 2'd0;
+  localparam logic [1:0] SOURCE_PORT1 = 2'd1;
+  localparam logic [1:0] SOURCE_COPY = 2'd2;
+
+  // one granted write fragment waiting for its channel
+  typedef struct packed {
+    logic [1:0] source;
+    logic [BEAT_SEQUENCE_BITS-1:0] first_beat;
+    logic [3:0] beats;
+    logic [2:0] entry;
+    logic fragment;
+  } write_job_t;
+
   // return path: reorder bank state for the merge and the read trackers (fclk)
   typedef struct packed {
     logic [6:0] fabric_free;
-    logic [6:0] fabric_written;
+    logic [6:0] fabric_write;
+    logic fabric_full;
     logic [3:0] copy_free;
     logic [4:0] copy_written;
     logic pointers_zero;
@@ -134,6 +182,7 @@ package ilc_pkg;
 
   typedef struct packed {
     logic [3:0] offer_taken;
+    logic [3:0] lane_idle;
     logic error_taken;
     beat_issue_t issue;
   } merge_progress_t;
