@@ -1,0 +1,276 @@
+// Copy engine of a migration: moves the page at the copy pointer from the old layout to the new one.
+// A page is sixteen 256 B chunks. Each chunk is read from its old-layout channel into the copy ring of that bank,
+// lands in the chunk buffer, and is written to its new-layout channel; the next chunk's read is granted while
+// the buffer drains, so its data wait in the copy ring. A chunk read with an error is read once more and a second
+// error fails the migration. The page counts as copied when every copy write has left its channel's write FIFO.
+module ilc_migration
+  import ilc_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
+  input  logic                             memory_error,
+
+  // region unit
+  input  logic                             copy_active,
+  input  logic                             copy_start,
+  input  logic [PAGE_INDEX_BITS-1:0]       pointer,
+  input  layout_t                          old_layout,
+  input  layout_t                          new_layout,
+  input  logic                             page_busy,
+  output logic                             page_copied,
+  output logic                             copy_failed,
+
+  // request crossbar
+  output logic                             copy_ask,
+  output logic                             copy_write,
+  output logic [1:0]                       copy_channel,
+  output logic [33:0]                      copy_addr,
+  input  logic                             copy_granted,
+
+  // copy data from the merge
+  input  logic                             copy_data_valid,
+  input  logic [255:0]                     copy_data,
+  input  logic                             copy_data_error,
+  input  logic                             copy_data_last,
+  output logic                             copy_data_ready,
+
+  // write movers
+  input  logic [CHANNELS-1:0]              copy_read,
+  input  logic [CHANNELS-1:0][2:0]         copy_read_beat,
+  output logic [255:0]                     copy_read_data,
+  input  logic [CHANNELS-1:0]              copy_fetched,
+  input  logic [CHANNELS-1:0]              copy_done,
+  input  logic [CHANNELS-1:0][7:0]         writes_pushed,
+  input  logic [CHANNELS-1:0][7:0]         writes_sent
+);
+
+  // channel and channel address of a 256 B chunk, in units of 256 B
+  function automatic logic [27:0] chunk_place(input layout_t layout, input logic [23:0] chunk_offset);
+    logic [1:0]  count_log;
+    logic [23:0] granule_index;
+    logic [1:0]  lane;
+    logic [23:0] row;
+    logic [23:0] granule_offset;
+    logic [1:0]  channel;
+    logic [25:0] address;
+    int          set_bits;
+    case (layout.mask)
+      4'b0011, 4'b0101, 4'b0110, 4'b1001, 4'b1010, 4'b1100: count_log = 2'd1;
+      4'b1111: count_log = 2'd2;
+      default: count_log = 2'd0;
+    endcase
+    granule_index = chunk_offset >> layout.granule;
+    granule_offset = chunk_offset & ~(24'hFFFFFF << layout.granule);
+    lane = 2'(granule_index) & ~(2'b11 << count_log);
+    row = granule_index >> count_log;
+    channel = 2'd0;
+    set_bits = 0;
+    for (int bit_index = 0; bit_index < CHANNELS; bit_index++) begin
+      if (layout.mask[bit_index]) begin
+        if (set_bits == int'(lane)) begin
+          channel = 2'(bit_index);
+        end
+        set_bits = set_bits + 1;
+      end
+    end
+    address = {layout.channel_base, 4'd0} + 26'(row << layout.granule) + 26'(granule_offset);
+    return {channel, address};
+  endfunction
+
+  typedef enum logic [1:0] {
+    BUFFER_EMPTY,
+    BUFFER_FILLING,
+    BUFFER_FULL,
+    BUFFER_WRITING
+  } buffer_state_t;
+
+  logic                running;
+  logic [4:0]          read_chunk;
+  logic [4:0]          written_chunks;
+  logic                read_outstanding;
+  logic                retried;
+  buffer_state_t       buffer_state;
+  logic [3:0]          buffer_chunk;
+  logic                buffer_error;
+  logic [2:0]          fill_beat;
+  logic [255:0]        chunk_buffer [8];
+  logic                restart_wait;
+
+  // mapping of the chunks to read and to write, one cycle behind the counters
+  logic [27:0]         read_place;
+  logic [27:0]         write_place;
+
+  always_ff @(posedge clk) begin
+    read_place <= chunk_place(old_layout, {pointer, read_chunk[3:0]});
+    write_place <= chunk_place(new_layout, {pointer, buffer_chunk});
+  end
+
+  // requests to the crossbar, the write of a full buffer first
+  logic place_settled;
+  logic want_write;
+  logic want_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      place_settled <= 1'b0;
+    end else begin
+      place_settled <= !copy_start && !restart_wait && !(copy_data_valid && copy_data_ready);
+    end
+  end
+
+  assign want_write = running && buffer_state == BUFFER_FULL && !buffer_error && place_settled;
+  assign want_read = running && !read_chunk[4] && !read_outstanding && !page_busy && place_settled;
+  assign copy_ask = (want_write || want_read) && !memory_error;
+  assign copy_write = want_write;
+  assign copy_channel = want_write ? write_place[27:26] : read_place[27:26];
+  assign copy_addr = {want_write ? write_place[25:0] : read_place[25:0], 8'd0};
+
+  // chunk buffer
+  assign copy_data_ready = running && (buffer_state == BUFFER_EMPTY || buffer_state == BUFFER_FILLING);
+
+  for (genvar beat = 0; beat < 8; beat++) begin : g_chunk
+    logic         beat_clock;
+    logic [255:0] data_held;
+
+    ilc_clock_gate u_beat_gate (
+      .clk(clk),
+      .enable(copy_data_valid && copy_data_ready && fill_beat == 3'(beat)),
+      .test_enable(scan_en),
+      .gclk(beat_clock)
+    );
+
+    always_ff @(posedge beat_clock) begin
+      data_held <= copy_data;
+    end
+
+    assign chunk_buffer[beat] = data_held;
+  end
+
+  always_comb begin
+    copy_read_data = chunk_buffer[0];
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (copy_read[channel]) begin
+        copy_read_data = chunk_buffer[copy_read_beat[channel]];
+      end
+    end
+  end
+
+  // page done rule
+  logic [CHANNELS-1:0]      target_valid;
+  logic [CHANNELS-1:0][7:0] target;
+  logic [CHANNELS-1:0]      channel_sent;
+
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channel_sent[channel] = !target_valid[channel] || !(8'(writes_sent[channel] - target[channel]) >= 8'd128);
+    end
+  end
+
+  // copy progress
+  always_ff @(posedge clk) begin
+    if (!rst_n || !copy_active) begin
+      running <= 1'b0;
+      read_chunk <= 5'd0;
+      written_chunks <= 5'd0;
+      read_outstanding <= 1'b0;
+      retried <= 1'b0;
+      buffer_state <= BUFFER_EMPTY;
+      buffer_chunk <= 4'd0;
+      buffer_error <= 1'b0;
+      fill_beat <= 3'd0;
+      target_valid <= '0;
+      page_copied <= 1'b0;
+      copy_failed <= 1'b0;
+      restart_wait <= 1'b0;
+    end else if (memory_error) begin
+      // The memory side drops every copy read and write in flight, so the page starts again after the reset.
+      running <= 1'b0;
+      restart_wait <= running || restart_wait;
+      read_chunk <= 5'd0;
+      written_chunks <= 5'd0;
+      read_outstanding <= 1'b0;
+      buffer_state <= BUFFER_EMPTY;
+      buffer_error <= 1'b0;
+      fill_beat <= 3'd0;
+      target_valid <= '0;
+      page_copied <= 1'b0;
+      copy_failed <= 1'b0;
+    end else begin
+      page_copied <= 1'b0;
+      copy_failed <= 1'b0;
+
+      if (copy_start || restart_wait) begin
+        running <= 1'b1;
+        restart_wait <= 1'b0;
+        read_chunk <= 5'd0;
+        written_chunks <= 5'd0;
+        read_outstanding <= 1'b0;
+        retried <= 1'b0;
+        buffer_state <= BUFFER_EMPTY;
+        buffer_chunk <= 4'd0;
+        buffer_error <= 1'b0;
+        fill_beat <= 3'd0;
+        target_valid <= '0;
+      end else if (running) begin
+        // read grant
+        if (copy_granted && !copy_write) begin
+          read_outstanding <= 1'b1;
+        end
+
+        // data landing in the buffer
+        if (copy_data_valid && copy_data_ready) begin
+          fill_beat <= fill_beat + 1'b1;
+          if (buffer_state == BUFFER_EMPTY) begin
+            buffer_state <= BUFFER_FILLING;
+            buffer_chunk <= read_chunk[3:0];
+            buffer_error <= copy_data_error;
+          end else begin
+            buffer_error <= buffer_error || copy_data_error;
+          end
+          if (copy_data_last) begin
+            read_outstanding <= 1'b0;
+            fill_beat <= 3'd0;
+            // A chunk with a read error is dropped and read again once; a second error ends the copy.
+            if (buffer_error || copy_data_error) begin
+              buffer_state <= BUFFER_EMPTY;
+              if (retried) begin
+                running <= 1'b0;
+                copy_failed <= 1'b1;
+              end
+              retried <= 1'b1;
+            end else begin
+              buffer_state <= BUFFER_FULL;
+              read_chunk <= read_chunk + 1'b1;
+              retried <= 1'b0;
+            end
+          end
+        end
+
+        // write grant and the movers taking the chunk
+        if (copy_granted && copy_write) begin
+          buffer_state <= BUFFER_WRITING;
+        end
+        if (copy_fetched != '0) begin
+          buffer_state <= BUFFER_EMPTY;
+        end
+
+        // completion on the channel
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          if (copy_done[channel]) begin
+            target_valid[channel] <= 1'b1;
+            target[channel] <= writes_pushed[channel];
+          end
+        end
+        if (copy_done != '0) begin
+          written_chunks <= written_chunks + 1'b1;
+        end
+        if (written_chunks[4] && channel_sent == '1) begin
+          running <= 1'b0;
+          page_copied <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule
