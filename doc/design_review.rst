@@ -268,11 +268,10 @@ counterexample below matches a finding above or extends one, and each became a t
      - ``+test=migrate_fault``, a fabric reset right after a page's last copy write, with a write to that page
        acknowledged after it.
 
-Open points
-===========
+Points found with the specification
+===================================
 
-These cases were found while the specification was written. They have no fix yet, and the specification states
-the resulting behaviour.
+These cases came up while the specification was written, and the specification states how each was settled.
 
 .. list-table::
    :header-rows: 1
@@ -288,25 +287,28 @@ the resulting behaviour.
        memory reset clears the controller before it has executed them. Only the page at the pointer is copied
        again, so the page before it keeps whatever its new-layout location held.
      - medium
-     - None yet. Without a write completion signal from the controller the block cannot tell which copy writes
-       were executed. The interface states that such pages are undefined after a memory reset.
+     - None. Without a write completion signal from the controller the block cannot tell which copy writes were
+       executed. A memory reset already loses accepted writes that the controller had not executed, and the
+       interface states that copy writes are lost in the same way.
      - Not covered.
    * - O2
-     - A migration in FAILED is resumed by a new start for the same region. If the resume goes straight to COPY,
-       a cut-through write granted while the migration was stopped can block a copy write on its channel while
+     - A migration in FAILED is resumed by a new start for the same region. If the resume went straight to COPY, a
+       cut-through write granted while the migration stood still could block a copy write on its channel while
        its data wait for a read of the held page, as in R3.
      - high
-     - Proposed: a resume goes through DRAIN, like a new start. The interface allows either order of states.
-     - Not covered. The models leave out copy read errors.
+     - A resume passes through DRAIN like a new start, with store-and-forward from the resume on, and then copies
+       from the recorded pointer.
+     - Not covered yet. The models leave out copy read errors, and no run resumes a FAILED migration.
    * - O3
      - A start for a region whose limit lies below its base, or which holds more than 2\ :sup:`20` pages, is not
        refused, and the 20-bit pointer cannot walk it.
      - low
-     - None yet. The interface leaves the result undefined.
+     - None in hardware. Software starts migrations only for supported sizes, as the interface states.
      - Not covered.
    * - O4
-     - A fabric reset starts while the station is still being restored after a ring reset. The station has part
-       of the unit's dump, and the unit then asks to be restored from it.
+     - A fabric reset starts while the station is still being restored after a ring reset. The station holds only
+       part of the unit's dump when the unit asks to be restored from it.
      - low
-     - None yet. The interface leaves the descriptors undefined, and software writes them again.
-     - Not covered.
+     - A station that is still waiting for the dump answers a restore request with the defaults, so the case
+       ends as both resets together, with all regions disabled and no migration.
+     - Not covered by a directed case.

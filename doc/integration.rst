@@ -180,13 +180,17 @@ step and their versions. All results go to ``build/``, which is not committed.
      - Placement through detailed placement, with the timing report and the layout picture.
    * - ``make ci-flow``
      - Synthesis through global placement, as CI runs it.
-   * - equivalence target
-     - Equivalence of the last netlist of that flow with the RTL. ``tools/README.rst`` gives its name.
+   * - ``make equivalence``
+     - Equivalence of the last netlist of that flow with the RTL.
    * - ``make floorplan-check``
      - The placed design and the flow settings held against the floorplan and scan targets.
    * - ``make model``
-     - The protocol models.
-   * - ``make bench``
-     - The testbench runs on the RTL.
+     - The protocol models, with the expected verdict of each fixed and unfixed model.
+   * - ``make test``
+     - The checks that CI runs, in order, ending with a line of passed and failed counts.
+   * - ``make handoff``
+     - The hand-off views from the routed design.
    * - ``make signoff``
      - Every level rebuilt from a clean checkout to GDS, then the sign-off run and the project's own checks.
+
+The targets for routing and the hand-off views follow the placement stages as they are added.

@@ -446,11 +446,12 @@ kind 2.
        The start is refused when the two masks share a channel and these two page ranges intersect.
 
 The conditions are checked in the order of the table and the first one that holds gives the reason. A start in
-FAILED for the region that failed resumes that migration at its pointer with the target recorded at its first
-start, and the migration registers are not read again.
+FAILED for the region that failed resumes that migration with the target recorded at its first start, and the
+migration registers are not read again. A resume passes through DRAIN like a new start and then copies from the
+recorded pointer.
 
-A region must hold between 1 and 2\ :sup:`20` pages to be migrated. A start for a region outside that range has no
-defined result.
+Software starts a migration only for a region that holds between 1 and 2\ :sup:`20` pages. The station does not
+check this, and a start for a region outside that range has no defined result.
 
 Drain, copy and done
 --------------------
@@ -469,8 +470,8 @@ it wait that long.
 The pointer moves from P to P + 1 only after all copy writes of page P have been presented on its channel port and
 the station has recorded P + 1. Requests to page P are then released to the new layout.
 
-``MIG_STATUS`` reads DRAIN or COPY while the migration runs. The change from DRAIN to COPY happens no later than
-the moment the first page is recorded, and software must not rely on it.
+``MIG_STATUS`` reads DRAIN from an accepted start or resume until the station records the first page after it,
+and COPY from then on. The copy of that first page therefore runs while the status still reads DRAIN.
 
 After the last page the region's registers take the target layout and the state becomes DONE. ``REGIONr_LAYOUT``
 and ``REGIONr_CHANNEL_BASE`` then read the new layout, with the enable bit set, and ``MIG_POINTER`` reads the page
@@ -489,7 +490,8 @@ A chunk whose copy read returns ``chN_rerr`` on any beat is never written. It is
 read also returns an error, the migration stops in FAILED at page P. Pages below P stay in the new layout, page P
 and the pages above it are served from the old layout, and held requests are released. ``MIG_STATUS`` shows
 FAILED with the region, and ``MIG_POINTER`` shows P. The region's registers cannot be written in FAILED, and a
-start for another region is refused as busy. A start for the same region resumes the copy at P.
+start for another region is refused as busy. A start for the same region resumes the migration, which drains
+again and then copies from P.
 
 Resets during a migration
 -------------------------
@@ -552,10 +554,10 @@ responses are ``SLVERR``, with R data 0. Responses that had already left the mem
 asserted may still complete with ``OKAY`` and correct data. Once a read has returned a ``SLVERR`` beat for this
 reason, its later beats are ``SLVERR`` too.
 
-The memory contents at the bytes of these transfers are not defined, and any write acknowledged before the reset
-may also be lost, in whole or in part. Copy writes that the controller had accepted and not yet executed may be
-lost as well, so a memory reset during a migration can leave the pages recorded just before it with undefined
-contents in the new layout.
+The memory contents at the bytes of these transfers are not defined. A memory reset also loses every write that
+the channel controllers had accepted and not yet executed, whether a fabric write or a copy write. Any write
+acknowledged before the reset may therefore be lost in whole or in part, and a page recorded before the reset may
+have lost copy data that were still in a controller, which leaves its new-layout contents undefined.
 
 Ring reset alone
 ----------------
@@ -570,11 +572,11 @@ target and pointer back into the station. ``STATUS.restoring`` reads 1 until thi
 Resets together
 ---------------
 
-A region unit that was itself reset asks the station to restore it, and a station that was itself reset restores
-the defaults. A fabric reset and a ring reset together therefore leave all regions disabled and no migration.
-A fabric reset that starts while the station is still restoring after a ring reset leaves the descriptors not
-defined, and software writes them again. A memory reset together with either other reset has the effects of each
-reset alone.
+A region unit that was itself reset asks the station to restore it, and a station that was itself reset restores the
+defaults. A fabric reset and a ring reset together therefore leave all regions disabled and no migration. A fabric
+reset that starts while the station is still restoring after a ring reset has the same result, since the station
+then answers the region unit with the defaults. A memory reset together with either other reset has the effects of
+each reset alone.
 
 After any reset ends, a port accepts a transfer in the first cycle that the rules above allow.
 

@@ -428,9 +428,11 @@ overwrite writes that had already been acknowledged.
 After the last page the descriptor takes the new layout and the station reports DONE.
 
 A chunk whose copy read fails is not written. It is read once more, and a second failure stops the migration in
-FAILED at P, with the lower pages in the new layout and the rest in the old one. A memory reset during COPY makes
-the unit copy the page at the pointer again from its first chunk, since copy data that arrived as ``SLVERR`` must
-not be written.
+FAILED at P, with the lower pages in the new layout and the rest in the old one. Store-and-forward ends there. A new
+start for the same region resumes the migration, and it passes through DRAIN again before it copies from P, because
+cut-through writes granted while the migration stood still could otherwise block the copy as in the R3 case. A
+memory reset during COPY makes the unit copy the page at the pointer again from its first chunk, since copy data
+that arrived as ``SLVERR`` must not be written.
 
 Region unit and ring station
 ============================
@@ -640,16 +642,16 @@ and the refusal rules.
 Protocol models
 ---------------
 
-The ordering and replay rules of the issue loop and the migration were model-checked in Murphi before their RTL
-was written. The models document describes both models in full. The issue model works cycle by cycle with one
-crossbar decision per step. It has both ports' queue heads and the copy engine, two channels with their command
-lists, fabric rings of three entries and a one-chunk copy ring, read trackers of two entries, write buffers of two
-bursts, the write-grant rule, store-and-forward and the hold of the page under copy. It checks that bank entries
-are never over-allocated, that all channels see one grant order, that a long read is passed at most once, and that
-nothing deadlocks. The migration model works at the level of messages, with one region of two pages, a DMA master
-whose write data come from a read of the region, PAGE_DONE and PAGE_RECORDED, and one fabric reset at any time. It
-checks that every read returns an allowed value, that the unit's pointer never runs ahead of the station's, that
-no state receives a message it does not expect, and that nothing deadlocks. Each model runs in under 3 seconds.
+The ordering and replay rules of the issue loop and the migration were model-checked in Murphi before their RTL was
+written. The document *Protocol and reference models* describes both in full. The issue model works cycle by cycle
+with one crossbar decision per step. It has both ports' queue heads and the copy engine, two channels with their
+command lists, fabric rings of three entries and a one-chunk copy ring, read trackers of two entries, write buffers
+of two bursts, the write-grant rule, store-and-forward and the hold of the page under copy. It checks that bank
+entries are never over-allocated, that all channels see one grant order, that a long read is passed at most once,
+and that nothing deadlocks. The migration model works at the level of messages, with one region of two pages, a DMA
+master whose write data come from a read of the region, PAGE_DONE and PAGE_RECORDED, and one fabric reset at any
+time. It checks that every read returns an allowed value, that the unit's pointer never runs ahead of the station's,
+that no state receives a message it does not expect, and that nothing deadlocks. Each model runs in under 3 seconds.
 
 Each fix has a switch, and with the switch off the models give these counterexamples:
 
@@ -696,7 +698,7 @@ The model writer had to decide several points that the architecture left open. T
   Rings free in reservation order.
 * DRAIN waits for the writes that were granted and still had data outstanding when the start reached the region
   unit. Writes granted during DRAIN are store-and-forward and need no wait.
-* The station does not tell DRAIN from COPY. After a fabric reset, a running migration at pointer P resumes in
+* The station cannot see the end of the drain. After a fabric reset, a running migration at pointer P resumes in
   COPY at P, since the reset has emptied the fabric side and a drain would end at once. A restored pointer equal
   to the page count resumes in DONE, and the unit sends its end message again, which the station ignores as a
   duplicate.
@@ -747,15 +749,12 @@ channel model makes the 110-cycle round trip. Each run is one plusargs entry.
 Known limitations
 =================
 
-* A memory reset can lose copy writes that the channel controller had accepted but not executed. The unit copies
-  only the page at the pointer again, and the pages recorded just before the reset may hold undefined data in the
-  new layout. The interface document states this.
-* A region of more than 2\ :sup:`20` pages, or with its limit below its base, has no defined migration, and the
-  station does not refuse it.
-* A fabric reset that starts while the station is still being restored after a ring reset leaves the descriptors
-  not defined.
-* A resume from FAILED that goes straight to COPY could meet the R3 deadlock with a cut-through write granted
-  while the migration was stopped. A resume through DRAIN avoids it, and the interface allows either.
+* A memory reset loses the writes that the channel controllers had accepted and not yet executed, copy writes
+  included. The unit copies only the page at the pointer again, so a page recorded just before the reset can hold
+  undefined data in the new layout. Without a write completion signal from the controllers the block cannot tell
+  which copy writes were executed.
+* The station does not refuse a migration of a region with more than 2\ :sup:`20` pages, or with its limit below
+  its base. Software keeps to the supported sizes.
 * No zero-delay simulation can show a crossing that samples a multi-bit change half-way. The 8-bit Gray count
   of the reorder banks is covered by its design and by runs that wrap it many times, not by a test that fails on
   the older pointer.
