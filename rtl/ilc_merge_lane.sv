@@ -14,10 +14,12 @@ module ilc_merge_lane
   input  logic         offer_valid,
   input  lane_offer_t  offer,
   output logic         offer_taken,
+  output logic         idle,
 
   // bank
   input  logic [6:0]   fabric_free,
-  input  logic [6:0]   fabric_written,
+  input  logic [6:0]   fabric_write,
+  input  logic         fabric_full,
   output logic         want_low,
   output logic         want_high,
   output logic [6:0]   read_address,
@@ -32,7 +34,6 @@ module ilc_merge_lane
   output logic [127:0] low_data
 );
 
-  localparam logic [7:0] FABRIC_SIZE = 8'(FABRIC_RING_ENTRIES);
   localparam logic [6:0] FABRIC_LAST_PAIR = 7'(FABRIC_RING_ENTRIES - 2);
 
   // fragment being read
@@ -48,23 +49,23 @@ module ilc_merge_lane
   logic        next_valid;
   lane_offer_t next;
 
-  // entries written ahead of the read address
-  logic [7:0]  offset;
-  logic [7:0]  written;
+  // Entries from the free address up to the write address are written, so the check needs no arithmetic.
+  logic [6:0] read_entry;
+  logic       entry_written;
 
-  assign written = {1'b0, fabric_written};
+  assign read_entry = {address[6:1], phase_high};
 
   always_comb begin
-    if (address >= fabric_free) begin
-      offset = {1'b0, address - fabric_free};
+    if (fabric_free <= fabric_write) begin
+      entry_written = fabric_full || ((read_entry >= fabric_free) && (read_entry < fabric_write));
     end else begin
-      offset = {1'b0, address} + FABRIC_SIZE - {1'b0, fabric_free};
+      entry_written = (read_entry >= fabric_free) || (read_entry < fabric_write);
     end
   end
 
-  assign want_low = current_valid && !phase_high && (offset < written) && !memory_reset_seen;
-  assign want_high = current_valid && phase_high && (offset + 8'd2 <= written) && !memory_reset_seen;
-  assign read_address = {address[6:1], phase_high};
+  assign want_low = current_valid && !phase_high && entry_written && !memory_reset_seen;
+  assign want_high = current_valid && phase_high && entry_written && !memory_reset_seen;
+  assign read_address = read_entry;
 
   assign index = current_index;
   assign id = current_id;
@@ -78,6 +79,7 @@ module ilc_merge_lane
   assign finishing = granted && phase_high && fragment_end;
   assign advance = !current_valid || finishing;
   assign offer_taken = offer_valid && !next_valid && !memory_reset_seen;
+  assign idle = !current_valid && !next_valid;
 
   always_ff @(posedge fclk) begin
     if (!fabric_rst_n || memory_reset_seen) begin
@@ -87,11 +89,11 @@ module ilc_merge_lane
     end else begin
       if (advance) begin
         phase_high <= 1'b0;
-        current_valid <= next_valid || offer_taken;
+        current_valid <= next_valid;
       end else if (granted) begin
         phase_high <= !phase_high;
       end
-      if (offer_taken && !advance) begin
+      if (offer_taken) begin
         next_valid <= 1'b1;
       end else if (advance) begin
         next_valid <= 1'b0;
@@ -101,24 +103,16 @@ module ilc_merge_lane
 
   always_ff @(posedge fclk) begin
     if (advance) begin
-      if (next_valid) begin
-        current_index <= next.index;
-        current_id <= next.id;
-        address <= next.entry;
-        pairs_left <= next.beats[4:1];
-        current_final <= next.final_fragment;
-      end else begin
-        current_index <= offer.index;
-        current_id <= offer.id;
-        address <= offer.entry;
-        pairs_left <= offer.beats[4:1];
-        current_final <= offer.final_fragment;
-      end
+      current_index <= next.index;
+      current_id <= next.id;
+      address <= next.entry;
+      pairs_left <= next.beats[4:1];
+      current_final <= next.final_fragment;
     end else if (granted && phase_high) begin
       address <= (address == FABRIC_LAST_PAIR) ? 7'd0 : address + 7'd2;
       pairs_left <= pairs_left - 4'd1;
     end
-    if (offer_taken && !advance) begin
+    if (offer_taken) begin
       next <= offer;
     end
   end

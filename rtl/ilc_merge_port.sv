@@ -59,8 +59,10 @@ module ilc_merge_port
       .offer_valid(offers.offer_valid[c]),
       .offer(offers.offer[c]),
       .offer_taken(progress.offer_taken[c]),
+      .idle(progress.lane_idle[c]),
       .fabric_free(bank_status[c].fabric_free),
-      .fabric_written(bank_status[c].fabric_written),
+      .fabric_write(bank_status[c].fabric_write),
+      .fabric_full(bank_status[c].fabric_full),
       .want_low(lane_want_low[c]),
       .want_high(lane_want_high[c]),
       .read_address(bank_address[c]),
@@ -182,14 +184,13 @@ module ilc_merge_port
     end
   end
 
+  // Loaded every cycle and qualified by landing_valid, to keep the bank grant off their enables.
   always_ff @(posedge fclk) begin
-    if (progress.issue.valid) begin
-      landing_error <= error_token;
-      landing_lane <= winner[1:0];
-      landing_id <= error_token ? error_id : lane_id[winner[1:0]];
-      landing_last <= progress.issue.read_end;
-      landing_resp <= error_resp;
-    end
+    landing_error <= winner == 3'd4;
+    landing_lane <= winner[1:0];
+    landing_id <= (winner == 3'd4) ? error_id : lane_id[winner[1:0]];
+    landing_last <= progress.issue.read_end;
+    landing_resp <= error_resp;
   end
 
   always_comb begin

@@ -1,7 +1,8 @@
 // Outstanding reads of one fabric port, with their fragments and reorder addresses.
 // Reads of one ID are chained in grant order and only the oldest one (the head) is offered to the merge, one
-// fragment at a time, to the lane of the fragment's bank. A fragment is offered once its first entry is written,
-// and fragments whose data are complete go first. Error reads, and the rest of every read owed when the memory
+// fragment at a time, to the lane of the fragment's bank. Fragments whose data are complete go first, then one
+// whose data have started. A lane with nothing to do takes a fragment before any data are written when no other
+// read of the port waits on that bank, which keeps the lane ahead of the bank and the return latency short. Error reads, and the rest of every read owed when the memory
 // side is reset, go to the error lane, which answers them without bank data.
 module ilc_read_tracker
   import ilc_pkg::*;
@@ -145,26 +146,39 @@ module ilc_read_tracker
     end
   end
 
+  // Entries from the free address up to the write address are written, and a ring is written in order, so
+  // a fragment is complete once its last entry is written.
+  function automatic logic written(input logic [6:0] address, input logic [6:0] free, input logic [6:0] write,
+                                   input logic full);
+    if (free <= write) begin
+      written = full || ((address >= free) && (address < write));
+    end else begin
+      written = (address >= free) || (address < write);
+    end
+  endfunction
+
   always_ff @(posedge fclk) begin
     for (int k = 0; k < ENTRIES; k++) begin
+      logic [7:0] end_sum;
+      logic [6:0] last;
       logic [6:0] free;
-      logic [7:0] written;
-      logic [7:0] offset;
+      logic [6:0] write;
+      logic       full;
+      end_sum = {1'b0, current[k].entry} + {3'b000, current[k].beats} - 8'd1;
+      last = (end_sum >= FABRIC_SIZE) ? 7'(end_sum - FABRIC_SIZE) : end_sum[6:0];
       free = bank_status[current[k].channel].fabric_free;
-      written = {1'b0, bank_status[current[k].channel].fabric_written};
-      if (current[k].entry >= free) begin
-        offset = {1'b0, current[k].entry - free};
-      end else begin
-        offset = {1'b0, current[k].entry} + FABRIC_SIZE - {1'b0, free};
-      end
-      data_started[k] <= offset < written;
-      data_complete[k] <= offset + {3'b000, current[k].beats} <= written;
+      write = bank_status[current[k].channel].fabric_write;
+      full = bank_status[current[k].channel].fabric_full;
+      data_started[k] <= written(current[k].entry, free, write, full);
+      data_complete[k] <= written(last, free, write, full);
     end
   end
 
   // offers to the lanes
   entry_mask_t     fragment_ready;
   entry_mask_t     error_ready;
+  entry_mask_t     lane_pending [4];
+  entry_mask_t     lane_waiting [4];
   entry_mask_t     lane_complete [4];
   entry_mask_t     lane_started [4];
   entry_index_t    lane_pick [4];
@@ -183,22 +197,26 @@ module ilc_read_tracker
     end
   end
 
-  assign fragment_ready = valid & head & ~started & ~failed & has_fragments & flags_valid &
-                          {ENTRIES{!memory_reset_seen}};
+  assign fragment_ready = valid & head & ~started & ~failed & has_fragments & {ENTRIES{!memory_reset_seen}};
   assign error_ready = valid & head & ~started & (~has_fragments | failed) & {ENTRIES{!memory_reset_seen}};
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       entry_index_t   pick;
-      lane_complete[c] = fragment_ready & on_lane[c] & data_complete;
-      lane_started[c] = fragment_ready & on_lane[c] & data_started;
+      lane_pending[c] = valid & has_fragments & ~failed & on_lane[c];
+      lane_waiting[c] = fragment_ready & on_lane[c];
+      lane_complete[c] = lane_waiting[c] & flags_valid & data_complete;
+      lane_started[c] = lane_waiting[c] & flags_valid & data_started;
       if (lane_complete[c] != '0) begin
         pick = rotating(lane_complete[c], lane_start[c]);
-      end else begin
+      end else if (lane_started[c] != '0) begin
         pick = rotating(lane_started[c], lane_start[c]);
+      end else begin
+        pick = rotating(lane_waiting[c], lane_start[c]);
       end
       lane_pick[c] = pick;
-      offers.offer_valid[c] = lane_started[c] != '0;
+      offers.offer_valid[c] = (lane_started[c] != '0) ||
+                              (progress.lane_idle[c] && (lane_waiting[c] != '0) && $onehot(lane_pending[c]));
       offers.offer[c].index = 5'(pick);
       offers.offer[c].id = entry[pick].id;
       offers.offer[c].entry = current[pick].entry;

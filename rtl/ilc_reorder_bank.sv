@@ -167,7 +167,13 @@ module ilc_reorder_bank
   logic        free_copy_step;
   logic [7:0]  reserve_sum;
   logic [5:0]  copy_free_pair;
-  logic [6:0]  fabric_written;
+  logic [7:0]  fabric_seen_count;
+  logic [6:0]  fabric_write_address;
+  logic [6:0]  fabric_write_address_next;
+  logic [7:0]  fabric_write_step;
+  logic [7:0]  fabric_write_sum;
+  logic [7:0]  fabric_written_next;
+  logic        fabric_full;
   logic [4:0]  copy_written;
   logic        pointers_zero;
 
@@ -189,6 +195,14 @@ module ilc_reorder_bank
       reserve_copy_count_next = reserve_copy_count + reserve_beats;
     end
   end
+
+  // The fclk side follows the write count with its own copy of the write address, because the count runs
+  // modulo 256 and the ring holds 112 entries.
+  assign fabric_write_step = fabric_written_count - fabric_seen_count;
+  assign fabric_write_sum = {1'b0, fabric_write_address} + fabric_write_step;
+  assign fabric_write_address_next = (fabric_write_sum >= FABRIC_SIZE) ? 7'(fabric_write_sum - FABRIC_SIZE) :
+                                     fabric_write_sum[6:0];
+  assign fabric_written_next = fabric_written_count - free_fabric_count_next;
 
   always_comb begin
     free_fabric_address_next = free_fabric_address;
@@ -220,7 +234,9 @@ module ilc_reorder_bank
       pair_done <= '0;
       space_fabric <= FABRIC_SIZE;
       space_copy <= COPY_SIZE;
-      fabric_written <= '0;
+      fabric_seen_count <= '0;
+      fabric_write_address <= '0;
+      fabric_full <= 1'b0;
       copy_written <= '0;
     end else begin
       reserve_fabric_address <= reserve_fabric_address_next;
@@ -232,7 +248,9 @@ module ilc_reorder_bank
       pair_done <= pair_done_next;
       space_fabric <= FABRIC_SIZE - (reserve_fabric_count_next - free_fabric_count_next);
       space_copy <= COPY_SIZE - (reserve_copy_count_next - free_copy_count_next);
-      fabric_written <= 7'(fabric_written_count - free_fabric_count_next);
+      fabric_seen_count <= fabric_written_count;
+      fabric_write_address <= fabric_write_address_next;
+      fabric_full <= fabric_written_next == FABRIC_SIZE;
       copy_written <= copy_written_count - free_copy_count_next;
     end
   end
@@ -243,7 +261,8 @@ module ilc_reorder_bank
   end
 
   assign status.fabric_free = free_fabric_address;
-  assign status.fabric_written = fabric_written;
+  assign status.fabric_write = fabric_write_address;
+  assign status.fabric_full = fabric_full;
   assign status.copy_free = free_copy_count[3:0];
   assign status.copy_written = copy_written;
   assign status.pointers_zero = pointers_zero;
