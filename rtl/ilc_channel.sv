@@ -80,9 +80,10 @@ module ilc_channel
   logic                   queued_write_valid;
   logic                   queued_write_ready;
 
+  // Eight beats cover the pointer round trip of about seven cycles, so the channel drains at full rate.
   ilc_async_fifo #(
     .WIDTH(WRITE_WIDTH),
-    .DEPTH(4)
+    .DEPTH(8)
   ) u_write_fifo (
     .wclk(fclk),
     .wrst_n(memory_rst_on_fclk_n),

@@ -13,7 +13,7 @@ module ilc_merge_lane
   // fragment from the read tracker
   input  logic         offer_valid,
   input  lane_offer_t  offer,
-  output logic         offer_taken,
+  output logic         free,
   output logic         idle,
 
   // bank
@@ -75,11 +75,13 @@ module ilc_merge_lane
   // fragment sequencing
   logic finishing;
   logic advance;
+  logic offer_taken;
 
   assign finishing = granted && phase_high && fragment_end;
   assign advance = !current_valid || finishing;
-  assign offer_taken = offer_valid && !next_valid && !memory_reset_seen;
+  assign free = !next_valid;
   assign idle = !current_valid && !next_valid;
+  assign offer_taken = offer_valid && free && !memory_reset_seen;
 
   always_ff @(posedge fclk) begin
     if (!fabric_rst_n || memory_reset_seen) begin

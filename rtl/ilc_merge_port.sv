@@ -58,7 +58,7 @@ module ilc_merge_port
       .memory_reset_seen(memory_reset_seen),
       .offer_valid(offers.offer_valid[c]),
       .offer(offers.offer[c]),
-      .offer_taken(progress.offer_taken[c]),
+      .free(progress.lane_free[c]),
       .idle(progress.lane_idle[c]),
       .fabric_free(bank_status[c].fabric_free),
       .fabric_write(bank_status[c].fabric_write),
@@ -80,6 +80,7 @@ module ilc_merge_port
 
   // error lane
   logic       error_valid;
+  logic       error_taken;
   logic [4:0] error_index;
   logic [7:0] error_id;
   logic [1:0] error_resp;
@@ -87,13 +88,14 @@ module ilc_merge_port
   logic       error_token;
   logic       error_last;
 
-  assign progress.error_taken = offers.error_valid && !error_valid;
+  assign progress.error_free = !error_valid;
+  assign error_taken = offers.error_valid && !error_valid;
   assign error_last = error_beats == 9'd1;
 
   always_ff @(posedge fclk) begin
     if (!fabric_rst_n) begin
       error_valid <= 1'b0;
-    end else if (progress.error_taken) begin
+    end else if (error_taken) begin
       error_valid <= 1'b1;
     end else if (error_token && error_last) begin
       error_valid <= 1'b0;
@@ -101,7 +103,7 @@ module ilc_merge_port
   end
 
   always_ff @(posedge fclk) begin
-    if (progress.error_taken) begin
+    if (error_taken) begin
       error_index <= offers.error.index;
       error_id <= offers.error.id;
       error_resp <= offers.error.resp;

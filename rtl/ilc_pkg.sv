@@ -180,10 +180,11 @@ package ilc_pkg;
     error_offer_t error;
   } tracker_offers_t;
 
+  // lane state seen by a read tracker: an offer is taken in the cycle it meets a free slot
   typedef struct packed {
-    logic [3:0] offer_taken;
+    logic [3:0] lane_free;
     logic [3:0] lane_idle;
-    logic error_taken;
+    logic error_free;
     beat_issue_t issue;
   } merge_progress_t;
 

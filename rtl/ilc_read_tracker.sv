@@ -231,14 +231,21 @@ module ilc_read_tracker
     offers.error.beats = {1'b0, entry[error_pick].len} + 9'd1 - {5'd0, beats_issued[error_pick]};
   end
 
+  // taken by the same rule as in the lanes
+  logic [3:0] offer_taken;
+  logic       error_taken;
+
+  assign offer_taken = offers.offer_valid & progress.lane_free & {4{!memory_reset_seen}};
+  assign error_taken = offers.error_valid && progress.error_free;
+
   always_comb begin
     taken = '0;
     for (int c = 0; c < 4; c++) begin
-      if (progress.offer_taken[c]) begin
+      if (offer_taken[c]) begin
         taken = taken | one_hot(lane_pick[c]);
       end
     end
-    if (progress.error_taken) begin
+    if (error_taken) begin
       taken = taken | one_hot(error_pick);
     end
   end
@@ -250,7 +257,7 @@ module ilc_read_tracker
       end
     end else begin
       for (int c = 0; c < 4; c++) begin
-        if (progress.offer_taken[c]) begin
+        if (offer_taken[c]) begin
           lane_start[c] <= after(lane_pick[c]);
         end
       end
