@@ -1,0 +1,73 @@
+# Julgoldite-ILC build
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+FLOW ?= build/flow
+export FLOW_DIR := $(FLOW)
+RTL ?= rtl/ilc_pkg.sv $(filter-out rtl/ilc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC := $(sort $(wildcard constraints/*.sdc))
+MODES := func shift capture
+
+.PHONY: synth floorplan global place ci-flow equivalence floorplan-check FORCE
+
+synth: $(FLOW)/synth.v
+floorplan: $(FLOW)/floorplan.odb
+global: $(FLOW)/global.odb
+place: $(FLOW)/placed.odb $(FLOW)/placed.png
+
+# A stage runs again only when the content of its inputs changes: its stamp holds their hashes and is
+# rewritten only when these differ.
+$(FLOW)/%.stamp: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis
+$(FLOW)/synth.stamp: $(RTL) $(SDC) tools/synth.tcl tools/tools.mk
+$(FLOW)/synth.v: $(FLOW)/synth.stamp
+	$(SYNTHESIS) $(FLOW) constraints/func.sdc $(RTL) 2>&1 | tee $(FLOW)/synth.log
+
+# floorplan, pins, macros, taps, power grid and scan flops
+$(FLOW)/floorplan.stamp: $(FLOW)/synth.v $(SDC) flow/libraries.tcl flow/floorplan.tcl flow/pins.tcl \
+  flow/macros.tcl flow/power.tcl flow/scan_swap.tcl tools/tools.mk
+$(FLOW)/floorplan.odb: $(FLOW)/floorplan.stamp
+	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(FLOW)/floorplan.log
+
+# global placement and scan stitching
+$(FLOW)/global.stamp: $(FLOW)/floorplan.odb $(SDC) flow/libraries.tcl flow/global_place.tcl \
+  flow/scan_stitch.tcl tools/tools.mk
+$(FLOW)/global.odb: $(FLOW)/global.stamp
+	$(LAYOUT) flow/global_place.tcl 2>&1 | tee $(FLOW)/global.log
+
+# design repair, detailed placement, timing and congestion
+$(FLOW)/placed.stamp: $(FLOW)/global.odb $(SDC) flow/libraries.tcl flow/place.tcl flow/report_timing.tcl \
+  tools/tools.mk
+$(FLOW)/placed.odb: $(FLOW)/placed.stamp
+	$(LAYOUT) flow/place.tcl 2>&1 | tee $(FLOW)/place.log
+
+# pictures of the placed layout and its congestion
+$(FLOW)/picture.stamp: $(FLOW)/placed.odb flow/picture.tcl tools/tools.mk
+$(FLOW)/placed.png: $(FLOW)/picture.stamp
+	$(PICTURE) flow/picture.tcl 2>&1 | tee $(FLOW)/picture.log
+
+# the checks that CI runs on the globally placed design: what every mode leaves untimed is listed and fails
+$(FLOW)/modes.stamp: $(FLOW)/global.odb $(SDC) flow/libraries.tcl flow/check_modes.tcl tools/tools.mk
+$(FLOW)/open.txt: $(FLOW)/modes.stamp
+	for mode in $(MODES); do MODE=$$mode $(LAYOUT) flow/check_modes.tcl 2>&1 | tee $(FLOW)/modes_$$mode.log || exit 1; done
+	sort -u $(FLOW)/open_func.txt | comm -12 - <(sort -u $(FLOW)/open_shift.txt) \
+	  | comm -12 - <(sort -u $(FLOW)/open_capture.txt) > $@.new
+	mv $@.new $@
+	@if [ -s $@ ]; then echo "untimed in every mode:"; head -20 $@; exit 1; fi
+
+# CI runs the flow through global placement; the early sign-off then reads $(FLOW)/global.def.
+ci-flow: $(FLOW)/open.txt floorplan-check
+
+floorplan-check: $(FLOW)/global.odb
+	python3 checks/floorplan_check.py $(FLOW)/global.def --floorplan $(FLOW)/floorplan.def --chains $(FLOW)/scan_chains.txt
+
+equivalence: $(FLOW)/global.odb
+	$(EQUIVALENCE) $(FLOW)/global.v $(RTL)
