@@ -1,0 +1,16 @@
+# Tool command lines for the Makefile
+
+# synthesis: the script takes the output folder, the constraints and the RTL files
+SYNTHESIS = gatesyn tools/synth.tcl
+
+# placement and routing: runs a flow script and exits
+LAYOUT = laypnr -exit
+
+# layout pictures from a DEF
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash
+
+# equivalence of the last netlist with the RTL: reference, netlist copy and job file
+EQUIVALENCE = bash tools/equivalence.sh
+
+# sign-off checks
+SIGNOFF = signoff run
