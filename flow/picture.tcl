@@ -16,9 +16,14 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 save_image -width 1200 -area $area $::env(FLOW_DIR)/placed.png
 
+# At 960 pixels across the cells are too small to draw, so the small pictures show heat maps.
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+save_image -width 960 -area $area $::env(FLOW_DIR)/density.png
+gui::set_display_controls "Heat Maps/Placement Density" visible false
+
 # The clock nets are still ideal, with thousands of sinks each, and are left out of the route. A few passes
 # of rip-up are enough for a map, and the router's own reading is in the placement log.
 set_routing_layers -signal M2-M7 -clock M2-M7
 global_route -allow_congestion -skip_large_fanout_nets 1000 -congestion_iterations 3 -verbose
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-save_image -width 1200 -area $area $::env(FLOW_DIR)/congestion.png
+save_image -width 960 -area $area $::env(FLOW_DIR)/congestion.png
