@@ -6,7 +6,7 @@ set sdc [lindex $argv 1]
 set sources [lrange $argv 2 end]
 file mkdir $out
 
-# slow corner: LVT cells, the RVT port driver and clock gate, then the reorder SRAM
+# slow corner: LVT cells, the RVT cells that the RTL and the port constraints name, then the reorder SRAM
 set libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach group {INVBUF AO OA SIMPLE SEQ} {
   read_liberty [glob $libs/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib*]
@@ -17,9 +17,11 @@ foreach group {AO SIMPLE} {
   read_liberty [glob $libs/asap7sc7p5t_${group}_RVT_SS_nldm_*.lib*]
 }
 read_liberty $libs/fakeregfile_128x64.lib
+
+# RVT cells only where the RTL names them. DFFHQx4 has no scan twin, scan flops come with the scan swap after
+# the floorplan, and clock gates only where the RTL places them.
 set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG*}
 
-# DFFHQx4 has no scan twin and SDF cells come with the scan swap after the floorplan.
 read_rtl -top julgoldite_ilc {*}$sources
 
 # The port write buffers and tracker tables are register arrays of a few thousand bits each.
@@ -34,6 +36,7 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # The OCC gates are open in every functional cycle, and synthesis would take them out without this.
 set_dont_touch [get_cells {u_fclk_occ.u_gate.u_cell u_mclk_occ.u_gate.u_cell}]
+
 set_thread_count 4
 synthesize -stages $out/synth_stages
 
