@@ -1,7 +1,7 @@
 // AXI intake, request queues, write buffer and response outputs of one fabric port.
-// AW and AR pass a skid buffer into in-order queues that keep each request until it is granted. W beats fill a
+// AW and AR go straight into in-order queues that keep each request until it is granted. W beats fill a
 // 16-beat buffer in arrival order, numbered by a running beat count, and the channel movers read them out in
-// grant order, so slots free out of order and the free pointer moves past finished slots.
+// grant order, so slots finish out of order and the free pointer moves past finished slots.
 module ilc_fabric_port
   import ilc_pkg::*;
 (
@@ -63,6 +63,7 @@ module ilc_fabric_port
   output logic [BEAT_SEQUENCE_BITS-1:0]               write_fetch_first_beat,
   input  logic                                        write_fetch_take,
   input  logic                                        write_retire,
+  input  logic [BEAT_SEQUENCE_BITS-1:0]               write_retire_end_beat,
   input  logic                                        write_flush,
 
   // write buffer
@@ -100,77 +101,20 @@ module ilc_fabric_port
   localparam int ADDRESS_WIDTH = 8 + 35 + 8 + 3 + 2;
   localparam int SLOT_BITS = $clog2(WRITE_BUFFER_BEATS);
 
-  // address intake
-  logic                     aw_in_ready;
-  logic                     aw_out_valid;
-  logic                     aw_out_ready;
-  logic [ADDRESS_WIDTH-1:0] aw_out_data;
-  logic                     ar_in_ready;
-  logic                     ar_out_valid;
-  logic                     ar_out_ready;
-  logic [ADDRESS_WIDTH-1:0] ar_out_data;
+  // The queues take AW and AR directly; the burst check is made when a request leaves its queue.
+  localparam int QUEUED_BITS = 8 + 35 + 8 + 3 + 2;
 
-  ilc_skid_buffer #(
-    .WIDTH(ADDRESS_WIDTH)
-  ) u_aw_skid (
-    .clk(clk),
-    .rst_n(rst_n),
-    .in_valid(awvalid & request_enable),
-    .in_ready(aw_in_ready),
-    .in_data({awid, awaddr, awlen, awsize, awburst}),
-    .out_valid(aw_out_valid),
-    .out_ready(aw_out_ready),
-    .out_data(aw_out_data)
-  );
+  logic aw_queue_ready;
+  logic ar_queue_ready;
 
-  ilc_skid_buffer #(
-    .WIDTH(ADDRESS_WIDTH)
-  ) u_ar_skid (
-    .clk(clk),
-    .rst_n(rst_n),
-    .in_valid(arvalid & request_enable),
-    .in_ready(ar_in_ready),
-    .in_data({arid, araddr, arlen, arsize, arburst}),
-    .out_valid(ar_out_valid),
-    .out_ready(ar_out_ready),
-    .out_data(ar_out_data)
-  );
-
-  assign awready = aw_in_ready & request_enable;
-  assign arready = ar_in_ready & request_enable;
-
-  // burst check
-  logic [7:0]                    aw_id;
-  logic [39:5]                   aw_addr;
-  logic [7:0]                    aw_len;
-  logic [2:0]                    aw_size;
-  logic [1:0]                    aw_burst;
-  logic                          aw_supported;
-  logic [7:0]                    ar_id;
-  logic [39:5]                   ar_addr;
-  logic [7:0]                    ar_len;
-  logic [2:0]                    ar_size;
-  logic [1:0]                    ar_burst;
-  logic                          ar_supported;
-  logic [BEAT_SEQUENCE_BITS-1:0] next_first_beat;
-
-  assign {aw_id, aw_addr, aw_len, aw_size, aw_burst} = aw_out_data;
-  assign {ar_id, ar_addr, ar_len, ar_size, ar_burst} = ar_out_data;
-
-  // Single beats of any size and burst are served whole; longer bursts must be full-width INCR within 4 KB.
-  assign aw_supported = aw_len == 8'd0
-                        || (aw_burst == 2'b01 && aw_size == 3'd5 && aw_len < 8'd8
-                            && ({1'b0, aw_addr[11:5]} + aw_len) < 8'd128);
-  assign ar_supported = ar_len == 8'd0
-                        || (ar_burst == 2'b01 && ar_size == 3'd5 && ar_len < 8'd8
-                            && ({1'b0, ar_addr[11:5]} + ar_len) < 8'd128);
-
-  // The queues keep all but the memory error flag, which they track per entry.
-  localparam int QUEUED_BITS = $bits(request_t) - 1;
+  assign awready = aw_queue_ready & request_enable;
+  assign arready = ar_queue_ready & request_enable;
 
   // read queue
   logic [QUEUED_BITS-1:0]      read_fetch_bits;
   logic                        read_fetch_error;
+  logic [2:0]                  read_fetch_size;
+  logic [1:0]                  read_fetch_burst;
 
   ilc_request_queue #(
     .WIDTH(QUEUED_BITS),
@@ -179,9 +123,9 @@ module ilc_fabric_port
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .push_valid(ar_out_valid),
-    .push_ready(ar_out_ready),
-    .push_data({ar_id, ar_addr, ar_len, !ar_supported}),
+    .push_valid(arvalid & request_enable),
+    .push_ready(ar_queue_ready),
+    .push_data({arid, araddr, arlen, arsize, arburst}),
     .mark_error(memory_error),
     .fetch_valid(read_fetch_valid),
     .fetch_data(read_fetch_bits),
@@ -191,23 +135,39 @@ module ilc_fabric_port
     .flush(read_flush)
   );
 
-  assign read_fetch = {read_fetch_bits, read_fetch_error};
+  // Single beats of any size and burst are served whole; longer bursts must be full-width INCR within 4 KB.
+  function automatic logic unsupported(input logic [11:5] addr, input logic [7:0] len, input logic [2:0] size,
+                                       input logic [1:0] burst);
+    return !(len == 8'd0 || (burst == 2'b01 && size == 3'd5 && len < 8'd8 && ({1'b0, addr} + len) < 8'd128));
+  endfunction
+
+  logic [7:0]  read_fetch_id;
+  logic [39:5] read_fetch_addr;
+  logic [7:0]  read_fetch_len;
+
+  assign {read_fetch_id, read_fetch_addr, read_fetch_len, read_fetch_size, read_fetch_burst} = read_fetch_bits;
+  assign read_fetch.id = read_fetch_id;
+  assign read_fetch.addr = read_fetch_addr;
+  assign read_fetch.len = read_fetch_len;
+  assign read_fetch.unsupported = unsupported(read_fetch_addr[11:5], read_fetch_len, read_fetch_size, read_fetch_burst);
+  assign read_fetch.memory_error = read_fetch_error;
 
   // write queue, each entry with the number of its first W beat
-  logic [QUEUED_BITS+BEAT_SEQUENCE_BITS-1:0]     write_fetch_bits;
+  logic [QUEUED_BITS-1:0]                         write_fetch_bits;
   logic                                           write_fetch_error;
-  logic                                           aw_push;
+  logic [2:0]                                     write_fetch_size;
+  logic [1:0]                                     write_fetch_burst;
 
   ilc_request_queue #(
-    .WIDTH(QUEUED_BITS + BEAT_SEQUENCE_BITS),
+    .WIDTH(QUEUED_BITS),
     .DEPTH(QUEUE_ENTRIES)
   ) u_write_queue (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .push_valid(aw_out_valid),
-    .push_ready(aw_out_ready),
-    .push_data({aw_id, aw_addr, aw_len, !aw_supported, next_first_beat}),
+    .push_valid(awvalid & request_enable),
+    .push_ready(aw_queue_ready),
+    .push_data({awid, awaddr, awlen, awsize, awburst}),
     .mark_error(memory_error),
     .fetch_valid(write_fetch_valid),
     .fetch_data(write_fetch_bits),
@@ -217,21 +177,39 @@ module ilc_fabric_port
     .flush(write_flush)
   );
 
-  assign write_fetch = {write_fetch_bits[QUEUED_BITS+BEAT_SEQUENCE_BITS-1:BEAT_SEQUENCE_BITS], write_fetch_error};
-  assign write_fetch_first_beat = write_fetch_bits[BEAT_SEQUENCE_BITS-1:0];
+  logic [7:0]  write_fetch_id;
+  logic [39:5] write_fetch_addr;
+  logic [7:0]  write_fetch_len;
 
-  assign aw_push = aw_out_valid & aw_out_ready;
+  assign {write_fetch_id, write_fetch_addr, write_fetch_len, write_fetch_size, write_fetch_burst} = write_fetch_bits;
+  assign write_fetch.id = write_fetch_id;
+  assign write_fetch.addr = write_fetch_addr;
+  assign write_fetch.len = write_fetch_len;
+  assign write_fetch.unsupported = unsupported(write_fetch_addr[11:5], write_fetch_len, write_fetch_size,
+                                               write_fetch_burst);
+  assign write_fetch.memory_error = write_fetch_error;
+
+  // W beats follow AW order, so a write's first beat is the running sum of the lengths before it. The sum is
+  // kept at the fetch pointer and at the oldest write, so a flush can go back to it.
+  logic [BEAT_SEQUENCE_BITS-1:0] retired_end_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_first_beat <= '0;
-    end else if (aw_push) begin
-      next_first_beat <= next_first_beat + BEAT_SEQUENCE_BITS'(aw_len) + 1'b1;
+      write_fetch_first_beat <= '0;
+      retired_end_beat <= '0;
+    end else begin
+      if (write_retire) begin
+        retired_end_beat <= write_retire_end_beat;
+      end
+      if (write_flush) begin
+        write_fetch_first_beat <= write_retire ? write_retire_end_beat : retired_end_beat;
+      end else if (write_fetch_take && write_fetch_valid) begin
+        write_fetch_first_beat <= write_fetch_first_beat + BEAT_SEQUENCE_BITS'(write_fetch_len) + 1'b1;
+      end
     end
   end
 
   // write buffer slots, filled straight from the port
-  logic [BEAT_SEQUENCE_BITS-1:0] beats_freed;
   logic [SLOT_BITS:0]            beats_held;
   logic [SLOT_BITS:0]            beats_held_next;
   logic                          buffer_ready;
@@ -240,8 +218,6 @@ module ilc_fabric_port
   logic [WRITE_BUFFER_BEATS-1:0] slot_clock;
   logic [287:0]                  slot_data [WRITE_BUFFER_BEATS];
   logic [SLOT_BITS-1:0]          write_slot;
-  logic [SLOT_BITS-1:0]          free_slot;
-  logic [SLOT_BITS-1:0]          free_slot_second;
   logic [1:0]                    free_count;
 
   assign wready = buffer_ready & data_enable;
@@ -266,40 +242,56 @@ module ilc_fabric_port
   end
 
   // Up to two finished slots are freed a cycle, so a backlog of out-of-order finishes drains faster than W fills.
-  assign free_slot = beats_freed[SLOT_BITS-1:0];
-  assign free_slot_second = free_slot + 1'b1;
+  // The oldest slot is kept as a one-hot pointer, and the write side sees the frees before the new beat.
+  logic [WRITE_BUFFER_BEATS-1:0] free_one_hot;
+  logic [WRITE_BUFFER_BEATS-1:0] free_one_hot_second;
+  logic [SLOT_BITS:0]            held_after_free;
+  logic [BEAT_SEQUENCE_BITS-1:0] beats_received_next;
+
+  assign free_one_hot_second = {free_one_hot[WRITE_BUFFER_BEATS-2:0], free_one_hot[WRITE_BUFFER_BEATS-1]};
 
   always_comb begin
     free_count = 2'd0;
-    if (beats_held != '0 && slot_done[free_slot]) begin
+    if (beats_held != '0 && (slot_done & free_one_hot) != '0) begin
       free_count = 2'd1;
-      if (beats_held != (SLOT_BITS + 1)'(1) && slot_done[free_slot_second]) begin
+      if (beats_held != (SLOT_BITS + 1)'(1) && (slot_done & free_one_hot_second) != '0) begin
         free_count = 2'd2;
       end
     end
   end
 
-  assign beats_held_next = beats_held + (SLOT_BITS + 1)'(w_push) - (SLOT_BITS + 1)'(free_count);
+  assign held_after_free = beats_held - (SLOT_BITS + 1)'(free_count);
+  assign beats_held_next = w_push ? held_after_free + 1'b1 : held_after_free;
+  assign beats_received_next = beats_received + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beats_received <= '0;
-      beats_freed <= '0;
       beats_held <= '0;
       buffer_ready <= 1'b0;
+      free_one_hot <= WRITE_BUFFER_BEATS'(1);
     end else begin
-      beats_received <= beats_received + BEAT_SEQUENCE_BITS'(w_push);
-      beats_freed <= beats_freed + BEAT_SEQUENCE_BITS'(free_count);
+      if (w_push) begin
+        beats_received <= beats_received_next;
+      end
       beats_held <= beats_held_next;
-      buffer_ready <= beats_held_next != (SLOT_BITS + 1)'(WRITE_BUFFER_BEATS);
+      buffer_ready <= w_push ? held_after_free != (SLOT_BITS + 1)'(WRITE_BUFFER_BEATS - 1)
+                             : held_after_free != (SLOT_BITS + 1)'(WRITE_BUFFER_BEATS);
+      if (free_count == 2'd1) begin
+        free_one_hot <= free_one_hot_second;
+      end else if (free_count == 2'd2) begin
+        free_one_hot <= {free_one_hot_second[WRITE_BUFFER_BEATS-2:0], free_one_hot_second[WRITE_BUFFER_BEATS-1]};
+      end
     end
   end
 
-  // buffer read for the channel movers
+  // Buffer read for the channel movers: the slot is chosen in one cycle and read, and marked finished, in the
+  // next, from its index register, so neither the wide multiplexer nor the slot state follows the arbiter.
   logic [1:0]           read_priority;
   logic [1:0]           read_winner;
   logic                 read_any;
   logic [SLOT_BITS-1:0] read_slot;
+  logic [SLOT_BITS-1:0] read_slot_chosen;
 
   always_comb begin
     read_any = 1'b0;
@@ -318,7 +310,6 @@ module ilc_fabric_port
   end
 
   assign read_slot = buffer_read_beat[read_winner][SLOT_BITS-1:0];
-  assign {buffer_read_strobe, buffer_read_data} = slot_data[read_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -327,6 +318,24 @@ module ilc_fabric_port
       read_priority <= read_winner + 1'b1;
     end
   end
+
+  logic read_chosen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_chosen <= 1'b0;
+    end else begin
+      read_chosen <= read_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_any) begin
+      read_slot_chosen <= read_slot;
+    end
+  end
+
+  assign {buffer_read_strobe, buffer_read_data} = slot_data[read_slot_chosen];
 
   // discard of error write beats
   logic                          discard_busy;
@@ -370,10 +379,9 @@ module ilc_fabric_port
       slot_done <= '0;
     end else begin
       for (int slot = 0; slot < WRITE_BUFFER_BEATS; slot++) begin
-        if ((free_count != 2'd0 && free_slot == SLOT_BITS'(slot))
-            || (free_count == 2'd2 && free_slot_second == SLOT_BITS'(slot))) begin
+        if ((free_count != 2'd0 && free_one_hot[slot]) || (free_count == 2'd2 && free_one_hot_second[slot])) begin
           slot_done[slot] <= 1'b0;
-        end else if ((read_any && read_slot == SLOT_BITS'(slot))
+        end else if ((read_chosen && read_slot_chosen == SLOT_BITS'(slot))
                      || (discard_step && discard_beat[SLOT_BITS-1:0] == SLOT_BITS'(slot))) begin
           slot_done[slot] <= 1'b1;
         end

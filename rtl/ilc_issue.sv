@@ -80,9 +80,26 @@ module ilc_issue
   assign read_answer = issue_valid[0] && !flush && read_error && read_tracker_ready;
   assign write_answer = issue_valid[1] && !flush && write_error && write_tracker_ready && discard_ready;
 
-  // heads that ask for a grant
+  // A store-and-forward write asks once all its beats are in the buffer. The check is registered, and it is
+  // trusted only for a request that was already in place a cycle earlier.
+  logic write_same;
+  logic write_data_seen;
+
   assign end_distance = beats_received - write_end_beat;
-  assign write_data_in = !end_distance[BEAT_SEQUENCE_BITS-1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_same <= 1'b0;
+      write_data_seen <= 1'b0;
+    end else begin
+      write_same <= issue_valid[1] && !issue_take[1] && !flush;
+      write_data_seen <= !end_distance[BEAT_SEQUENCE_BITS-1];
+    end
+  end
+
+  assign write_data_in = write_same && write_data_seen;
+
+  // heads that ask for a grant
   assign read_ask = issue_valid[0] && !flush && !read_error && !read_request.held && read_tracker_ready;
   assign write_ask = issue_valid[1] && !flush && !write_error && !write_request.held && write_tracker_ready
                      && (!store_forward || write_data_in);
@@ -90,17 +107,38 @@ module ilc_issue
   assign issue_take[0] = read_answer || read_granted;
   assign issue_take[1] = write_answer || write_granted;
 
-  // read tracker entry
+  // Read tracker entry, a cycle after the grant, with the bank reservation made by the crossbar. A memory reset
+  // that starts in between drops the reservation, so the read goes to the tracker as an error read.
+  read_grant_t read_grant_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_grant_valid <= 1'b0;
+    end else begin
+      read_grant_valid <= read_answer || read_granted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_answer || read_granted) begin
+      read_grant_held.id <= read_request.id;
+      read_grant_held.len <= read_request.len;
+      read_grant_held.resp <= read_error ? (read_request.resp == RESP_OKAY ? RESP_SLVERR : read_request.resp)
+                                         : RESP_OKAY;
+      read_grant_held.fragments <= read_error ? 2'd0 : read_request.fragments;
+      for (int index = 0; index < 2; index++) begin
+        read_grant_held.fragment[index].channel <= read_request.fragment[index].channel;
+        read_grant_held.fragment[index].entry <= bank_next_fabric[read_request.fragment[index].channel];
+        read_grant_held.fragment[index].beats <= read_request.fragment[index].beats;
+      end
+    end
+  end
+
   always_comb begin
-    read_grant_valid = read_answer || read_granted;
-    read_grant.id = read_request.id;
-    read_grant.len = read_request.len;
-    read_grant.resp = read_error ? (read_request.resp == RESP_OKAY ? RESP_SLVERR : read_request.resp) : RESP_OKAY;
-    read_grant.fragments = read_error ? 2'd0 : read_request.fragments;
-    for (int index = 0; index < 2; index++) begin
-      read_grant.fragment[index].channel = read_request.fragment[index].channel;
-      read_grant.fragment[index].entry = bank_next_fabric[read_request.fragment[index].channel];
-      read_grant.fragment[index].beats = read_request.fragment[index].beats;
+    read_grant = read_grant_held;
+    if (memory_error && read_grant_held.fragments != 2'd0) begin
+      read_grant.fragments = 2'd0;
+      read_grant.resp = RESP_SLVERR;
     end
   end
 

@@ -45,15 +45,21 @@ module ilc_migration
   input  logic [CHANNELS-1:0][7:0]         writes_sent
 );
 
-  // channel and channel address of a 256 B chunk, in units of 256 B
-  function automatic logic [27:0] chunk_place(input layout_t layout, input logic [23:0] chunk_offset);
+  // A 256 B chunk sits in one granule: its lane picks the channel and its row the channel address. The place
+  // is found in two registered steps, rows first, then the channel base is added.
+  typedef struct packed {
+    logic [1:0]  channel;
+    logic [25:0] row;
+    logic [21:0] channel_base;
+  } chunk_row_t;
+
+  function automatic chunk_row_t chunk_row(input layout_t layout, input logic [23:0] chunk_offset);
     logic [1:0]  count_log;
     logic [23:0] granule_index;
     logic [1:0]  lane;
     logic [23:0] row;
     logic [23:0] granule_offset;
-    logic [1:0]  channel;
-    logic [25:0] address;
+    chunk_row_t  result;
     int          set_bits;
     case (layout.mask)
       4'b0011, 4'b0101, 4'b0110, 4'b1001, 4'b1010, 4'b1100: count_log = 2'd1;
@@ -64,18 +70,19 @@ module ilc_migration
     granule_offset = chunk_offset & ~(24'hFFFFFF << layout.granule);
     lane = 2'(granule_index) & ~(2'b11 << count_log);
     row = granule_index >> count_log;
-    channel = 2'd0;
+    result.channel = 2'd0;
     set_bits = 0;
     for (int bit_index = 0; bit_index < CHANNELS; bit_index++) begin
       if (layout.mask[bit_index]) begin
         if (set_bits == int'(lane)) begin
-          channel = 2'(bit_index);
+          result.channel = 2'(bit_index);
         end
         set_bits = set_bits + 1;
       end
     end
-    address = {layout.channel_base, 4'd0} + 26'(row << layout.granule) + 26'(granule_offset);
-    return {channel, address};
+    result.row = 26'(row << layout.granule) | 26'(granule_offset);
+    result.channel_base = layout.channel_base;
+    return result;
   endfunction
 
   typedef enum logic [1:0] {
@@ -101,9 +108,18 @@ module ilc_migration
   logic [27:0]         read_place;
   logic [27:0]         write_place;
 
+  layout_t    old_layout_held;
+  layout_t    new_layout_held;
+  chunk_row_t read_row;
+  chunk_row_t write_row;
+
   always_ff @(posedge clk) begin
-    read_place <= chunk_place(old_layout, {pointer, read_chunk[3:0]});
-    write_place <= chunk_place(new_layout, {pointer, buffer_chunk});
+    old_layout_held <= old_layout;
+    new_layout_held <= new_layout;
+    read_row <= chunk_row(old_layout_held, {pointer, read_chunk[3:0]});
+    write_row <= chunk_row(new_layout_held, {pointer, buffer_chunk});
+    read_place <= {read_row.channel, {read_row.channel_base, 4'd0} + read_row.row};
+    write_place <= {write_row.channel, {write_row.channel_base, 4'd0} + write_row.row};
   end
 
   // requests to the crossbar, the write of a full buffer first
@@ -111,13 +127,19 @@ module ilc_migration
   logic want_write;
   logic want_read;
 
+  // The layouts, the rows and the places are registered one after the other, so a change needs three cycles to
+  // show.
+  logic [1:0] quiet_cycles;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      place_settled <= 1'b0;
-    end else begin
-      place_settled <= !copy_start && !restart_wait && !(copy_data_valid && copy_data_ready);
+    if (!rst_n || copy_start || restart_wait || (copy_data_valid && copy_data_ready)) begin
+      quiet_cycles <= 2'd0;
+    end else if (quiet_cycles != 2'd3) begin
+      quiet_cycles <= quiet_cycles + 1'b1;
     end
   end
+
+  assign place_settled = quiet_cycles == 2'd3;
 
   assign want_write = running && buffer_state == BUFFER_FULL && !buffer_error && place_settled;
   assign want_read = running && !read_chunk[4] && !read_outstanding && !page_busy && place_settled;
@@ -186,7 +208,7 @@ module ilc_migration
     end else if (memory_error) begin
       // The memory side drops every copy read and write in flight, so the page starts again after the reset.
       running <= 1'b0;
-      restart_wait <= running || restart_wait;
+      restart_wait <= running || restart_wait || copy_start;
       read_chunk <= 5'd0;
       written_chunks <= 5'd0;
       read_outstanding <= 1'b0;

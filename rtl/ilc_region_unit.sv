@@ -129,12 +129,28 @@ module ilc_region_unit
   logic need_failed;
   logic settled;
 
-  assign settled = !receive && !layout_change;
+  logic layout_change_before;
+  logic past_end;
+  logic [27:0] migration_limit;
 
-  // A restore or a start lands the pointer on a page that may be past the end, so the copy page is read again
-  // once it has settled before a page copy begins or the migration finishes.
-  assign finish = state == MIG_COPY && start_pending && settled && copy_page > descriptor[migration_region].limit_page;
-  assign copy_start = state == MIG_COPY && start_pending && settled && !finish;
+  // A restore or a start lands the pointer on a page that may be past the end, so the copy page and its compare
+  // with the limit, all registered, are read only once they have settled after the last change.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      layout_change_before <= 1'b0;
+    end else begin
+      layout_change_before <= layout_change;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    migration_limit <= descriptor[migration_region].limit_page;
+    past_end <= copy_page > migration_limit;
+  end
+
+  assign settled = !receive && !layout_change && !layout_change_before;
+  assign finish = state == MIG_COPY && start_pending && settled && past_end;
+  assign copy_start = state == MIG_COPY && start_pending && settled && !past_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -227,16 +243,24 @@ module ilc_region_unit
     end
   end
 
+  // The page under copy is the region base plus the pointer, taken over two registers, so a change is
+  // announced for two cycles and the request pipeline maps again once the page is right.
+  logic        change_before;
+  logic [27:0] migration_base;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      change_before <= 1'b0;
       layout_change <= 1'b0;
     end else begin
-      layout_change <= change;
+      change_before <= change;
+      layout_change <= change || change_before;
     end
   end
 
   always_ff @(posedge clk) begin
-    copy_page <= descriptor[migration_region].base_page + 28'(migration_pointer);
+    migration_base <= descriptor[migration_region].base_page;
+    copy_page <= migration_base + 28'(migration_pointer);
   end
 
   // restore and dump bookkeeping
@@ -352,7 +376,6 @@ module ilc_region_unit
       send_state <= SEND_IDLE;
       send_item <= ITEM_RESTORE;
       unit_request <= 1'b0;
-      unit_message <= '0;
     end else begin
       case (send_state)
         SEND_IDLE: begin
@@ -360,7 +383,6 @@ module ilc_region_unit
             send_state <= SEND_REQUEST;
             send_item <= next_item;
             unit_request <= 1'b1;
-            unit_message <= next_message;
           end
         end
         SEND_REQUEST: begin
@@ -376,6 +398,13 @@ module ilc_region_unit
           end
         end
       endcase
+    end
+  end
+
+  // The message is held while the request is up and needs no reset.
+  always_ff @(posedge clk) begin
+    if (send_state == SEND_IDLE) begin
+      unit_message <= next_message;
     end
   end
 

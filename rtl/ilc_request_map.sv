@@ -1,8 +1,9 @@
 // Region match and channel mapping of the read and write queue heads of one port.
 // Stage one matches the page against the eight regions and against the page under copy, stage two picks the
 // layout (the new one below the copy pointer of a migrating region) and takes the offset from the region base,
-// and stage three cuts the burst at a granule boundary into at most two fragments with their channel addresses.
-// Each stage moves on only into an empty register, so nothing here waits on the grant of the same cycle.
+// stage three finds the channels, the rows and the split at a granule boundary, and stage four adds the channel
+// base to give at most two fragments. Each stage moves on only into a register that is empty or emptying into
+// the next stage, so nothing here waits on the grant of the same cycle.
 module ilc_request_map
   import ilc_pkg::*;
 (
@@ -38,20 +39,24 @@ module ilc_request_map
 
     logic match_valid;
     logic map_valid;
+    logic place_valid;
     logic match_load;
     logic map_load;
+    logic place_load;
     logic issue_load;
 
-    // Each stage fills only an empty register or one that empties into the next stage this cycle.
-    assign issue_load = map_valid && !issue_valid[lane];
-    assign map_load = match_valid && (!map_valid || !issue_valid[lane]);
-    assign match_load = fetch_valid[lane] && (!match_valid || !map_valid || !issue_valid[lane]) && !flush;
+    assign issue_load = place_valid && !issue_valid[lane];
+    assign place_load = map_valid && (!place_valid || !issue_valid[lane]);
+    assign map_load = match_valid && (!map_valid || !place_valid || !issue_valid[lane]);
+    assign match_load = fetch_valid[lane] && (!match_valid || !map_valid || !place_valid || !issue_valid[lane])
+                        && !flush;
     assign fetch_take[lane] = match_load;
 
     always_ff @(posedge clk) begin
       if (!rst_n || flush) begin
         match_valid <= 1'b0;
         map_valid <= 1'b0;
+        place_valid <= 1'b0;
         issue_valid[lane] <= 1'b0;
       end else begin
         if (match_load) begin
@@ -61,8 +66,13 @@ module ilc_request_map
         end
         if (map_load) begin
           map_valid <= 1'b1;
-        end else if (issue_load) begin
+        end else if (place_load) begin
           map_valid <= 1'b0;
+        end
+        if (place_load) begin
+          place_valid <= 1'b1;
+        end else if (issue_load) begin
+          place_valid <= 1'b0;
         end
         if (issue_load) begin
           issue_valid[lane] <= 1'b1;
@@ -152,7 +162,7 @@ module ilc_request_map
       end
     end
 
-    // stage three: channels, addresses and split, in units of 32-byte beats
+    // stage three: channels, rows and split, in units of 32-byte beats
     logic [2:0]  channel_count_log;
     logic [3:0]  shift;
     logic [34:0] high_mask;
@@ -162,16 +172,12 @@ module ilc_request_map
     logic [6:0]  granule_offset;
     logic [1:0]  lane_index;
     logic [1:0]  next_lane_index;
-    logic        wraps;
     logic        upper_ones;
     logic        crosses;
     logic [3:0]  first_beats;
     logic [3:0]  total_beats;
-    logic [28:0] first_address;
-    logic [28:0] second_address;
     logic [1:0]  first_channel;
     logic [1:0]  second_channel;
-    mapped_request_t mapped;
 
     always_comb begin
       case (map_layout.mask)
@@ -191,17 +197,13 @@ module ilc_request_map
     assign lane_index = 2'((map_offset & ~granule_mask) >> (4'd3 + 4'(map_layout.granule)))
                         & ~(2'b11 << channel_count_log);
     assign next_lane_index = (lane_index + 1'b1) & ~(2'b11 << channel_count_log);
-    assign wraps = next_lane_index == 2'd0;
 
     // Only the last seven beats of a granule can start a burst that leaves it.
     assign upper_ones = (granule_offset | 7'(~granule_mask) | 7'd7) == 7'h7F;
-    assign crosses = channel_count_log != 3'd0 && upper_ones && ({1'b0, granule_offset[2:0]} + {1'b0, map_len[2:0]}) > 4'd7;
+    assign crosses = channel_count_log != 3'd0 && upper_ones
+                     && ({1'b0, granule_offset[2:0]} + {1'b0, map_len[2:0]}) > 4'd7;
     assign total_beats = 4'(map_len[2:0]) + 4'd1;
     assign first_beats = crosses ? 4'd8 - 4'(granule_offset[2:0]) : total_beats;
-
-    assign first_address = {map_layout.channel_base, 7'd0} + row_base + 29'(granule_offset);
-    assign second_address = {map_layout.channel_base, 7'd0} + row_base
-                            + (wraps ? 29'(granule_mask) + 29'd1 : 29'd0);
 
     always_comb begin
       first_channel = 2'd0;
@@ -221,22 +223,63 @@ module ilc_request_map
       endcase
     end
 
-    always_comb begin
-      mapped.id = map_id;
-      mapped.len = map_len;
-      mapped.resp = map_resp;
-      mapped.held = map_held;
-      mapped.fragments = map_resp != RESP_OKAY ? 2'd0 : crosses ? 2'd2 : 2'd1;
-      mapped.channels = 4'(1) << first_channel;
-      if (crosses) begin
-        mapped.channels[second_channel] = 1'b1;
+    logic [7:0]  place_id;
+    logic [7:0]  place_len;
+    logic [1:0]  place_resp;
+    logic        place_held;
+    logic        place_crosses;
+    logic [3:0]  place_first_beats;
+    logic [3:0]  place_total_beats;
+    logic [1:0]  place_first_channel;
+    logic [1:0]  place_second_channel;
+    logic [21:0] place_channel_base;
+    logic [28:0] place_first_row;
+    logic [28:0] place_second_row;
+    logic [28:0] place_row_step;
+
+    always_ff @(posedge clk) begin
+      if (place_load) begin
+        place_id <= map_id;
+        place_len <= map_len;
+        place_resp <= map_resp;
+        place_held <= map_held;
+        place_crosses <= crosses;
+        place_first_beats <= first_beats;
+        place_total_beats <= total_beats;
+        place_first_channel <= first_channel;
+        place_second_channel <= second_channel;
+        place_channel_base <= map_layout.channel_base;
+        place_first_row <= row_base | 29'(granule_offset);
+        place_second_row <= row_base;
+        place_row_step <= next_lane_index == 2'd0 ? 29'(granule_mask) + 29'd1 : 29'd0;
       end
-      mapped.fragment[0].channel = first_channel;
+    end
+
+    // stage four: channel addresses
+    logic [28:0] first_address;
+    logic [28:0] second_address;
+    mapped_request_t mapped;
+
+    // The row base has zeros below the granule, so the offset within the granule joins it without an adder.
+    assign first_address = {place_channel_base, 7'd0} + place_first_row;
+    assign second_address = {place_channel_base, 7'd0} + place_second_row + place_row_step;
+
+    always_comb begin
+      mapped.id = place_id;
+      mapped.len = place_len;
+      mapped.resp = place_resp;
+      mapped.held = place_held;
+      mapped.fragments = place_resp != RESP_OKAY ? 2'd0 : place_crosses ? 2'd2 : 2'd1;
+      mapped.channels = 4'(1) << place_first_channel;
+      if (place_crosses) begin
+        mapped.channels[place_second_channel] = 1'b1;
+      end
+      mapped.fragment[0].channel = place_first_channel;
       mapped.fragment[0].addr = {first_address, 5'd0};
-      mapped.fragment[0].beats = {first_beats, 1'b0};
-      mapped.fragment[1].channel = second_channel;
+      mapped.fragment[0].beats = {place_first_beats, 1'b0};
+      mapped.fragment[1].channel = place_second_channel;
       mapped.fragment[1].addr = {second_address, 5'd0};
-      mapped.fragment[1].beats = {total_beats - first_beats, 1'b0};
+      mapped.fragment[1].beats = {place_total_beats - place_first_beats, 1'b0};
     end
 
     always_ff @(posedge clk) begin
@@ -250,6 +293,8 @@ module ilc_request_map
       logic [BEAT_SEQUENCE_BITS-1:0] match_first_beat;
       logic [BEAT_SEQUENCE_BITS-1:0] map_first_beat;
       logic [27:0]                   map_page;
+      logic [BEAT_SEQUENCE_BITS-1:0] place_first_beat;
+      logic [27:0]                   place_page;
 
       always_ff @(posedge clk) begin
         if (match_load) begin
@@ -259,11 +304,15 @@ module ilc_request_map
           map_first_beat <= match_first_beat;
           map_page <= match_request.addr[39:12];
         end
+        if (place_load) begin
+          place_first_beat <= map_first_beat;
+          place_page <= map_page;
+        end
         if (issue_load) begin
-          write_first_beat <= map_first_beat;
-          write_second_beat <= map_first_beat + BEAT_SEQUENCE_BITS'(first_beats);
-          write_end_beat <= map_first_beat + BEAT_SEQUENCE_BITS'(map_len) + 1'b1;
-          write_page <= map_page;
+          write_first_beat <= place_first_beat;
+          write_second_beat <= place_first_beat + BEAT_SEQUENCE_BITS'(place_first_beats);
+          write_end_beat <= place_first_beat + BEAT_SEQUENCE_BITS'(place_len) + 1'b1;
+          write_page <= place_page;
         end
       end
     end

@@ -1,8 +1,9 @@
 // Request crossbar: one grant decision a cycle for all four channels.
 // The requesters are the read and write heads of both ports and the copy engine, under one rotating priority.
-// A request is granted with all of its fragments or not at all, and the bank space, command room, write job room
-// and the write rule of every channel it touches are checked and taken in the same decision. A fabric read that
-// holds the priority but lacks bank space keeps it, and no other fabric read may take space in its banks meanwhile.
+// A request is granted with all of its fragments or not at all. The decision is registered, loads the channel
+// command registers in the next cycle and reaches the reorder banks and write movers one cycle after that; for
+// those two cycles no other request that touches one of its channels can be chosen, so nothing is given twice. A fabric read that holds the priority but lacks bank space keeps it, and no other fabric read may take
+// space in its banks meanwhile.
 module ilc_request_xbar
   import ilc_pkg::*;
 (
@@ -55,31 +56,39 @@ module ilc_request_xbar
   localparam int COPY = 4;
 
   // requesters in priority order: port 0 read, port 0 write, port 1 read, port 1 write, copy
-  logic [REQUESTERS-1:0]                present;
-  logic [REQUESTERS-1:0]                is_read;
-  logic [REQUESTERS-1:0][3:0]           channels;
-  logic [REQUESTERS-1:0]                space_short;
-  logic [REQUESTERS-1:0]                fits;
-  logic [REQUESTERS-1:0]                eligible;
-  logic [CHANNELS-1:0]                  command_room;
-  logic [CHANNELS-1:0]                  write_open;
+  logic [REQUESTERS-1:0]      present;
+  logic [REQUESTERS-1:0]      is_read;
+  logic [REQUESTERS-1:0][3:0] channels;
+  logic [REQUESTERS-1:0]      space_short;
+  logic [REQUESTERS-1:0]      fits;
+  logic [REQUESTERS-1:0]      eligible;
+  logic [CHANNELS-1:0]        command_room;
+  logic [CHANNELS-1:0]        write_open;
 
-  // per channel state
-  logic [CHANNELS-1:0]                  write_incomplete;
-  logic [CHANNELS-1:0]                  write_incomplete_port;
+  // decision waiting to take effect, and the one before it still on its way to the banks and movers
+  logic [REQUESTERS-1:0]      pending;
+  logic [3:0]                 pending_channels;
+  logic [3:0]                 previous_channels;
+  logic                       pending_copy_write;
+  logic [1:0]                 pending_copy_channel;
+  logic [33:0]                pending_copy_addr;
+
+  // per channel write rule
+  logic [CHANNELS-1:0]        write_incomplete;
+  logic [CHANNELS-1:0]        write_incomplete_port;
   logic [CHANNELS-1:0][BEAT_SEQUENCE_BITS-1:0] write_incomplete_end;
 
   assign command_room = ~channel_command_valid | channel_command_ready;
   assign write_open = ~write_incomplete & job_ready;
 
   always_comb begin
-    present = {copy_ask, write_ask[1], read_ask[1], write_ask[0], read_ask[0]};
+    present = {copy_ask, write_ask[1], read_ask[1], write_ask[0], read_ask[0]} & ~pending;
     is_read = 5'b00101;
     channels[0] = read_request[0].channels;
     channels[1] = write_request[0].channels;
     channels[2] = read_request[1].channels;
     channels[3] = write_request[1].channels;
-    channels[4] = 4'(1) << copy_channel;
+    channels[COPY] = 4'(1) << copy_channel;
 
     // fabric reads need bank space in every bank they touch
     for (int port = 0; port < 2; port++) begin
@@ -95,147 +104,210 @@ module ilc_request_xbar
     end
     space_short[COPY] = !copy_write && bank_space_copy[copy_channel] != 5'd16;
 
-    // command room everywhere, and the write rule and job room for writes
+    // command room everywhere, and the write rule and job room for writes, none of it in use by the pending grant
     for (int requester = 0; requester < REQUESTERS; requester++) begin
-      fits[requester] = (channels[requester] & ~command_room) == '0;
+      fits[requester] = (channels[requester] & (~command_room | pending_channels | previous_channels)) == '0;
     end
     fits[1] = fits[1] && (channels[1] & ~write_open) == '0;
     fits[3] = fits[3] && (channels[3] & ~write_open) == '0;
     fits[COPY] = fits[COPY] && (!copy_write || write_open[copy_channel]);
   end
 
-  // priority holder
+  // priority holder and winner, as one-hot vectors
   logic [2:0]            priority_pointer;
-  logic [2:0]            holder;
-  logic                  holder_found;
+  logic [REQUESTERS-1:0] from_pointer;
+  logic [REQUESTERS-1:0] holder;
+  logic [3:0]            holder_channels;
   logic                  hold;
   logic [REQUESTERS-1:0] blocked;
-  logic [2:0]            winner;
+  logic [REQUESTERS-1:0] winner;
   logic                  grant;
+  logic [2:0]            holder_index;
+  logic [2:0]            winner_index;
 
-  function automatic logic [2:0] rotate(input logic [2:0] start, input logic [2:0] step);
-    logic [3:0] value;
-    value = 4'(start) + 4'(step);
-    return value >= 4'(REQUESTERS) ? 3'(value - 4'(REQUESTERS)) : 3'(value);
+  function automatic logic [REQUESTERS-1:0] first_from(input logic [REQUESTERS-1:0] requests,
+                                                      input logic [REQUESTERS-1:0] start_mask);
+    logic [REQUESTERS-1:0] upper;
+    upper = requests & start_mask;
+    if (upper != '0) begin
+      return upper & (~upper + 1'b1);
+    end
+    return requests & (~requests + 1'b1);
+  endfunction
+
+  function automatic logic [2:0] index_of(input logic [REQUESTERS-1:0] one_hot);
+    logic [2:0] index;
+    index = 3'd0;
+    for (int requester = 0; requester < REQUESTERS; requester++) begin
+      if (one_hot[requester]) begin
+        index = 3'(requester);
+      end
+    end
+    return index;
   endfunction
 
   always_comb begin
-    holder = priority_pointer;
-    holder_found = 1'b0;
-    for (int step = 0; step < REQUESTERS; step++) begin
-      if (!holder_found && present[rotate(priority_pointer, 3'(step))]) begin
-        holder_found = 1'b1;
-        holder = rotate(priority_pointer, 3'(step));
-      end
-    end
-    hold = holder_found && is_read[holder] && space_short[holder];
-
+    from_pointer = '1 << priority_pointer;
+    holder = first_from(present, from_pointer);
+    holder_channels = '0;
     for (int requester = 0; requester < REQUESTERS; requester++) begin
-      blocked[requester] = hold && is_read[requester] && 3'(requester) != holder
-                           && (channels[requester] & channels[holder]) != '0;
-    end
-
-    eligible = present & ~space_short & fits & ~blocked & {REQUESTERS{!memory_error}};
-
-    winner = priority_pointer;
-    grant = 1'b0;
-    for (int step = 0; step < REQUESTERS; step++) begin
-      if (!grant && eligible[rotate(priority_pointer, 3'(step))]) begin
-        grant = 1'b1;
-        winner = rotate(priority_pointer, 3'(step));
+      if (holder[requester]) begin
+        holder_channels = channels[requester];
       end
     end
+    hold = (holder & is_read & space_short) != '0;
+    blocked = '0;
+    for (int requester = 0; requester < REQUESTERS; requester++) begin
+      blocked[requester] = hold && is_read[requester] && !holder[requester]
+                           && (channels[requester] & holder_channels) != '0;
+    end
+    eligible = present & ~space_short & fits & ~blocked & {REQUESTERS{!memory_error}};
+    winner = first_from(eligible, from_pointer);
+    grant = winner != '0;
+    holder_index = index_of(holder);
+    winner_index = index_of(winner);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       priority_pointer <= 3'd0;
-    end else if (hold) begin
-      priority_pointer <= holder;
-    end else if (grant) begin
-      priority_pointer <= rotate(winner, 3'd1);
-    end
-  end
-
-  assign read_granted = {grant && winner == 3'd2, grant && winner == 3'd0};
-  assign write_granted = {grant && winner == 3'd3, grant && winner == 3'd1};
-  assign copy_granted = grant && winner == 3'(COPY);
-
-  // granted request
-  logic [1:0]            granted_fragments;
-  fragment_t [1:0]       granted_fragment;
-  logic [3:0]            granted_channels;
-  logic                  granted_port;
-  logic                  granted_write;
-
-  always_comb begin
-    granted_port = winner == 3'd2 || winner == 3'd3;
-    granted_write = winner == 3'd1 || winner == 3'd3;
-    if (winner == 3'd0) begin
-      {granted_channels, granted_fragments, granted_fragment} = {read_request[0].channels, read_request[0].fragments,
-                                                                 read_request[0].fragment};
-    end else if (winner == 3'd1) begin
-      {granted_channels, granted_fragments, granted_fragment} = {write_request[0].channels, write_request[0].fragments,
-                                                                 write_request[0].fragment};
-    end else if (winner == 3'd2) begin
-      {granted_channels, granted_fragments, granted_fragment} = {read_request[1].channels, read_request[1].fragments,
-                                                                 read_request[1].fragment};
+      pending <= '0;
+      pending_channels <= '0;
+      previous_channels <= '0;
     end else begin
-      {granted_channels, granted_fragments, granted_fragment} = {write_request[1].channels, write_request[1].fragments,
-                                                                 write_request[1].fragment};
-    end
-  end
-
-  // per channel effects of the grant
-  logic [CHANNELS-1:0]     command_load;
-  channel_command_t [CHANNELS-1:0] command_next;
-
-  always_comb begin
-    bank_reserve_valid = '0;
-    bank_reserve_copy = '0;
-    bank_reserve_beats = '0;
-    command_load = '0;
-    command_next = '0;
-    job_valid = '0;
-    job = '0;
-    copy_grant_valid = copy_granted && !copy_write;
-    copy_grant_fragment.channel = copy_channel;
-    copy_grant_fragment.entry = bank_next_copy[copy_channel];
-    copy_grant_fragment.beats = 5'd16;
-
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      if (copy_granted && copy_channel == 2'(channel)) begin
-        command_load[channel] = 1'b1;
-        command_next[channel].write = copy_write;
-        command_next[channel].addr = copy_addr;
-        command_next[channel].len = 4'd15;
-        command_next[channel].copy_ring = !copy_write;
-        bank_reserve_valid[channel] = !copy_write;
-        bank_reserve_copy[channel] = 1'b1;
-        bank_reserve_beats[channel] = 5'd16;
-        job_valid[channel] = copy_write;
-        job[channel].source = SOURCE_COPY;
-        job[channel].beats = 4'd8;
+      previous_channels <= pending_channels;
+      if (hold) begin
+        priority_pointer <= holder_index;
+      end else if (grant) begin
+        priority_pointer <= winner_index == 3'(COPY) ? 3'd0 : winner_index + 1'b1;
       end
-      for (int index = 0; index < 2; index++) begin
-        if (grant && winner != 3'(COPY) && index < int'(granted_fragments)
-            && granted_fragment[index].channel == 2'(channel)) begin
-          command_load[channel] = 1'b1;
-          command_next[channel].write = granted_write;
-          command_next[channel].addr = granted_fragment[index].addr;
-          command_next[channel].len = 4'(granted_fragment[index].beats - 5'd1);
-          command_next[channel].copy_ring = 1'b0;
-          bank_reserve_valid[channel] = !granted_write;
-          bank_reserve_beats[channel] = granted_fragment[index].beats;
-          job_valid[channel] = granted_write;
-          job[channel].source = granted_port ? SOURCE_PORT1 : SOURCE_PORT0;
-          job[channel].first_beat = index == 0 ? write_first_beat[granted_port] : write_second_beat[granted_port];
-          job[channel].beats = granted_fragment[index].beats[4:1];
-          job[channel].entry = write_entry[granted_port];
-          job[channel].fragment = index == 1;
+      pending <= winner;
+      pending_channels <= '0;
+      for (int requester = 0; requester < REQUESTERS; requester++) begin
+        if (winner[requester]) begin
+          pending_channels <= channels[requester];
         end
       end
     end
+  end
+
+  // The copy engine may change its request after the decision, so the one of the deciding cycle is kept.
+  always_ff @(posedge clk) begin
+    pending_copy_write <= copy_write;
+    pending_copy_channel <= copy_channel;
+    pending_copy_addr <= copy_addr;
+  end
+
+  // grants take effect, unless the memory side went into reset meanwhile
+  logic [REQUESTERS-1:0] apply;
+  logic                  apply_port;
+  logic                  apply_write;
+  logic                  apply_fabric;
+
+  assign apply = pending & {REQUESTERS{!memory_error}};
+  assign read_granted = {apply[2], apply[0]};
+  assign write_granted = {apply[3], apply[1]};
+  assign copy_granted = apply[COPY];
+  assign apply_port = pending[2] || pending[3];
+  assign apply_write = pending[1] || pending[3];
+  assign apply_fabric = apply[3:0] != '0;
+
+  // Each fabric request is viewed channel by channel, so the grant only picks one requester per channel.
+  mapped_request_t [3:0]                       fabric_request;
+  logic [3:0][CHANNELS-1:0]                    uses;
+  logic [3:0][CHANNELS-1:0][33:0]              use_addr;
+  logic [3:0][CHANNELS-1:0][4:0]               use_beats;
+  logic [3:0][CHANNELS-1:0]                    use_second;
+
+  assign fabric_request = {write_request[1], read_request[1], write_request[0], read_request[0]};
+
+  always_comb begin
+    for (int requester = 0; requester < 4; requester++) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        uses[requester][channel] = 1'b0;
+        use_addr[requester][channel] = fabric_request[requester].fragment[0].addr;
+        use_beats[requester][channel] = fabric_request[requester].fragment[0].beats;
+        use_second[requester][channel] = 1'b0;
+        if (fabric_request[requester].fragment[0].channel == 2'(channel)) begin
+          uses[requester][channel] = 1'b1;
+        end else if (fabric_request[requester].fragments == 2'd2
+                     && fabric_request[requester].fragment[1].channel == 2'(channel)) begin
+          uses[requester][channel] = 1'b1;
+          use_addr[requester][channel] = fabric_request[requester].fragment[1].addr;
+          use_beats[requester][channel] = fabric_request[requester].fragment[1].beats;
+          use_second[requester][channel] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // per channel effects
+  logic [CHANNELS-1:0]             command_load;
+  channel_command_t [CHANNELS-1:0] command_next;
+  logic [CHANNELS-1:0]             reserve_next;
+  logic [CHANNELS-1:0]             job_next;
+  write_job_t [CHANNELS-1:0]       job_fields;
+  logic [CHANNELS-1:0][4:0]        beats_next;
+
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      command_load[channel] = copy_granted && pending_copy_channel == 2'(channel);
+      command_next[channel].write = pending_copy_write;
+      command_next[channel].addr = pending_copy_addr;
+      command_next[channel].copy_ring = !pending_copy_write;
+      beats_next[channel] = 5'd16;
+      job_fields[channel].source = SOURCE_COPY;
+      job_fields[channel].first_beat = write_first_beat[apply_port];
+      job_fields[channel].entry = write_entry[apply_port];
+      job_fields[channel].fragment = 1'b0;
+      for (int requester = 0; requester < 4; requester++) begin
+        if (pending[requester] && uses[requester][channel]) begin
+          command_load[channel] = apply[requester];
+          command_next[channel].write = apply_write;
+          command_next[channel].addr = use_addr[requester][channel];
+          command_next[channel].copy_ring = 1'b0;
+          beats_next[channel] = use_beats[requester][channel];
+          job_fields[channel].source = apply_port ? SOURCE_PORT1 : SOURCE_PORT0;
+          job_fields[channel].fragment = use_second[requester][channel];
+          if (use_second[requester][channel]) begin
+            job_fields[channel].first_beat = write_second_beat[apply_port];
+          end
+        end
+      end
+      command_next[channel].len = 4'(beats_next[channel] - 5'd1);
+      job_fields[channel].beats = beats_next[channel][4:1];
+      reserve_next[channel] = command_load[channel] && !command_next[channel].write;
+      job_next[channel] = command_load[channel] && command_next[channel].write;
+    end
+  end
+
+  // reservations, copy grants and write jobs reach the banks and movers a cycle later
+  // Write jobs still go to the movers in a memory reset, which drop their data, so their writes are answered.
+  logic [CHANNELS-1:0] reserve_held;
+  logic                copy_grant_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserve_held <= '0;
+      job_valid <= '0;
+      copy_grant_held <= 1'b0;
+    end else begin
+      reserve_held <= reserve_next;
+      job_valid <= job_next;
+      copy_grant_held <= copy_granted && !pending_copy_write;
+    end
+  end
+
+  assign bank_reserve_valid = reserve_held & {CHANNELS{!memory_error}};
+  assign copy_grant_valid = copy_grant_held && !memory_error;
+
+  always_ff @(posedge clk) begin
+    bank_reserve_copy <= {CHANNELS{copy_granted}};
+    bank_reserve_beats <= beats_next;
+    job <= job_fields;
+    copy_grant_fragment.channel <= pending_copy_channel;
+    copy_grant_fragment.entry <= bank_next_copy[pending_copy_channel];
+    copy_grant_fragment.beats <= 5'd16;
   end
 
   // command registers in front of the channel command FIFOs
@@ -276,7 +348,7 @@ module ilc_request_xbar
       write_incomplete <= '0;
     end else begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        if (grant && granted_write && winner != 3'(COPY) && granted_channels[channel]) begin
+        if (apply_fabric && apply_write && pending_channels[channel]) begin
           write_incomplete[channel] <= 1'b1;
         end else if (!end_distance[channel][BEAT_SEQUENCE_BITS-1]) begin
           write_incomplete[channel] <= 1'b0;
@@ -287,9 +359,9 @@ module ilc_request_xbar
 
   always_ff @(posedge clk) begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      if (grant && granted_write && winner != 3'(COPY) && granted_channels[channel]) begin
-        write_incomplete_port[channel] <= granted_port;
-        write_incomplete_end[channel] <= write_end_beat[granted_port];
+      if (apply_fabric && apply_write && pending_channels[channel]) begin
+        write_incomplete_port[channel] <= apply_port;
+        write_incomplete_end[channel] <= write_end_beat[apply_port];
       end
     end
   end

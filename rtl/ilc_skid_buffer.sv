@@ -1,4 +1,4 @@
-// Two-entry buffer with registered ready on both sides
+// Output register with a skid register behind it: out_data comes straight from a flop and in_ready is registered
 module ilc_skid_buffer #(
   parameter int WIDTH = 8
 ) (
@@ -12,38 +12,39 @@ module ilc_skid_buffer #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic [WIDTH-1:0] entry [2];
-  logic             write_index;
-  logic             read_index;
-  logic [1:0]       count;
-  logic             push;
-  logic             pop;
+  logic             skid_valid;
+  logic [WIDTH-1:0] skid_data;
+  logic             take;
+  logic             advance;
 
-  assign push = in_valid & in_ready;
-  assign pop = out_valid & out_ready;
+  assign in_ready = !skid_valid;
+  assign take = in_valid & in_ready;
+  assign advance = !out_valid || out_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_index <= 1'b0;
-      read_index <= 1'b0;
-      count <= 2'd0;
-      in_ready <= 1'b0;
       out_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      write_index <= write_index ^ push;
-      read_index <= read_index ^ pop;
-      count <= count + 2'(push) - 2'(pop);
-      in_ready <= (count + 2'(push) - 2'(pop)) != 2'd2;
-      out_valid <= (count + 2'(push) - 2'(pop)) != 2'd0;
+      if (advance) begin
+        out_valid <= skid_valid || take;
+        skid_valid <= 1'b0;
+      end else if (take) begin
+        skid_valid <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_index] <= in_data;
+    if (advance) begin
+      out_data <= skid_valid ? skid_data : in_data;
     end
   end
 
-  assign out_data = entry[read_index];
+  always_ff @(posedge clk) begin
+    if (take && !advance) begin
+      skid_data <= in_data;
+    end
+  end
 
 endmodule
