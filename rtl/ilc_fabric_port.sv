@@ -98,7 +98,6 @@ module ilc_fabric_port
   input  logic                                        merge_r_last
 );
 
-  localparam int ADDRESS_WIDTH = 8 + 35 + 8 + 3 + 2;
   localparam int SLOT_BITS = $clog2(WRITE_BUFFER_BEATS);
 
   // The queues take AW and AR directly; the burst check is made when a request leaves its queue.

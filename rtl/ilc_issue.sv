@@ -63,6 +63,11 @@ module ilc_issue
   assign read_request = issue_request[0];
   assign write_request = issue_request[1];
 
+  // the crossbar reads the channels and fragments
+  logic unused_fields;
+
+  assign unused_fields = ^{read_request.channels, write_request.channels, write_request.fragment};
+
   // The queues mark their entries at a memory reset, so the mapped copies are fetched again on both edges.
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -259,6 +259,15 @@ module julgoldite_ilc #(
 
   assign scan_out = '0;
 
+  // inputs the block accepts and ignores: scan chains come with the scan insertion, and the AXI fields below
+  // have no effect on a transfer
+  logic unused_inputs;
+
+  assign unused_inputs = ^{scan_in, fab0_awaddr[4:0], fab0_awlock, fab0_awcache, fab0_awprot, fab0_awqos, fab0_wlast,
+                           fab0_araddr[4:0], fab0_arlock, fab0_arcache, fab0_arprot, fab0_arqos,
+                           fab1_awaddr[4:0], fab1_awlock, fab1_awcache, fab1_awprot, fab1_awqos, fab1_wlast,
+                           fab1_araddr[4:0], fab1_arlock, fab1_arcache, fab1_arprot, fab1_arqos};
+
   // port gating after resets
   logic memory_reset_seen;
   logic memory_side_drained;
