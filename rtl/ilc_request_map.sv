@@ -144,12 +144,31 @@ module ilc_request_map
       end
     end
 
+    // The layout is decoded here: shifts for the granule and for a row of granules across the channels, and the
+    // channel base scaled to whole granules, which has no bits below them.
+    layout_t     layout;
+    logic [1:0]  count_log;
+
+    assign layout = use_target ? migration_target : region_descriptor.layout;
+
+    always_comb begin
+      case (layout.mask)
+        4'b0011, 4'b0101, 4'b0110, 4'b1001, 4'b1010, 4'b1100: count_log = 2'd1;
+        4'b1111: count_log = 2'd2;
+        default: count_log = 2'd0;
+      endcase
+    end
+
     logic [7:0]  map_id;
     logic [7:0]  map_len;
     logic [1:0]  map_resp;
     logic        map_held;
     logic [34:0] map_offset;
-    layout_t     map_layout;
+    logic [3:0]  map_mask;
+    logic [1:0]  map_count_log;
+    logic [2:0]  map_granule_shift;
+    logic [3:0]  map_row_shift;
+    logic [25:0] map_base;
 
     always_ff @(posedge clk) begin
       if (map_load) begin
@@ -158,17 +177,18 @@ module ilc_request_map
         map_resp <= resp;
         map_held <= held;
         map_offset <= {page_offset, match_request.addr[11:5]};
-        map_layout <= use_target ? migration_target : region_descriptor.layout;
+        map_mask <= layout.mask;
+        map_count_log <= count_log;
+        map_granule_shift <= 3'd3 + layout.granule;
+        map_row_shift <= 4'd3 + 4'(layout.granule) + 4'(count_log);
+        map_base <= 26'(layout.channel_base) << (3'd4 - layout.granule);
       end
     end
 
     // stage three: channels, rows and split, in units of 32-byte beats
-    logic [2:0]  channel_count_log;
-    logic [3:0]  shift;
-    logic [34:0] high_mask;
-    logic [34:0] chunk_base;
-    logic [28:0] row_base;
     logic [34:0] granule_mask;
+    logic [25:0] row;
+    logic [25:0] row_sum;
     logic [6:0]  granule_offset;
     logic [1:0]  lane_index;
     logic [1:0]  next_lane_index;
@@ -179,28 +199,17 @@ module ilc_request_map
     logic [1:0]  first_channel;
     logic [1:0]  second_channel;
 
-    always_comb begin
-      case (map_layout.mask)
-        4'b0011, 4'b0101, 4'b0110, 4'b1001, 4'b1010, 4'b1100: channel_count_log = 3'd1;
-        4'b1111: channel_count_log = 3'd2;
-        default: channel_count_log = 3'd0;
-      endcase
-    end
-
     // A granule holds 8 << g beats; a row of chunks across all channels holds n times that.
-    assign granule_mask = ~(35'h7FFFFFFFF << (4'd3 + 4'(map_layout.granule)));
-    assign shift = 4'd3 + 4'(map_layout.granule) + 4'(channel_count_log);
-    assign high_mask = 35'h7FFFFFFFF << shift;
-    assign chunk_base = map_offset & high_mask;
-    assign row_base = 29'(chunk_base >> channel_count_log);
+    assign granule_mask = ~(35'h7FFFFFFFF << map_granule_shift);
+    assign row = 26'(map_offset >> map_row_shift);
+    assign row_sum = map_base + row;
     assign granule_offset = 7'(map_offset & granule_mask);
-    assign lane_index = 2'((map_offset & ~granule_mask) >> (4'd3 + 4'(map_layout.granule)))
-                        & ~(2'b11 << channel_count_log);
-    assign next_lane_index = (lane_index + 1'b1) & ~(2'b11 << channel_count_log);
+    assign lane_index = 2'(map_offset >> map_granule_shift) & ~(2'b11 << map_count_log);
+    assign next_lane_index = (lane_index + 1'b1) & ~(2'b11 << map_count_log);
 
     // Only the last seven beats of a granule can start a burst that leaves it.
     assign upper_ones = (granule_offset | 7'(~granule_mask) | 7'd7) == 7'h7F;
-    assign crosses = channel_count_log != 3'd0 && upper_ones
+    assign crosses = map_count_log != 2'd0 && upper_ones
                      && ({1'b0, granule_offset[2:0]} + {1'b0, map_len[2:0]}) > 4'd7;
     assign total_beats = 4'(map_len[2:0]) + 4'd1;
     assign first_beats = crosses ? 4'd8 - 4'(granule_offset[2:0]) : total_beats;
@@ -208,7 +217,7 @@ module ilc_request_map
     always_comb begin
       first_channel = 2'd0;
       second_channel = 2'd0;
-      case (map_layout.mask)
+      case (map_mask)
         4'b0001: first_channel = 2'd0;
         4'b0010: first_channel = 2'd1;
         4'b0100: first_channel = 2'd2;
@@ -232,10 +241,10 @@ module ilc_request_map
     logic [3:0]  place_total_beats;
     logic [1:0]  place_first_channel;
     logic [1:0]  place_second_channel;
-    logic [21:0] place_channel_base;
-    logic [28:0] place_first_row;
-    logic [28:0] place_second_row;
-    logic [28:0] place_row_step;
+    logic [25:0] place_row_sum;
+    logic [2:0]  place_granule_shift;
+    logic [6:0]  place_granule_offset;
+    logic        place_next_row;
 
     always_ff @(posedge clk) begin
       if (place_load) begin
@@ -248,10 +257,10 @@ module ilc_request_map
         place_total_beats <= total_beats;
         place_first_channel <= first_channel;
         place_second_channel <= second_channel;
-        place_channel_base <= map_layout.channel_base;
-        place_first_row <= row_base | 29'(granule_offset);
-        place_second_row <= row_base;
-        place_row_step <= next_lane_index == 2'd0 ? 29'(granule_mask) + 29'd1 : 29'd0;
+        place_row_sum <= row_sum;
+        place_granule_shift <= map_granule_shift;
+        place_granule_offset <= granule_offset;
+        place_next_row <= next_lane_index == 2'd0;
       end
     end
 
@@ -260,9 +269,12 @@ module ilc_request_map
     logic [28:0] second_address;
     mapped_request_t mapped;
 
-    // The row base has zeros below the granule, so the offset within the granule joins it without an adder.
-    assign first_address = {place_channel_base, 7'd0} + place_first_row;
-    assign second_address = {place_channel_base, 7'd0} + place_second_row + place_row_step;
+    // The second fragment starts the next granule of its channel, one row further on when the lanes wrap.
+    logic [25:0] second_row_sum;
+
+    assign second_row_sum = place_next_row ? place_row_sum + 1'b1 : place_row_sum;
+    assign first_address = 29'(place_row_sum << place_granule_shift) | 29'(place_granule_offset);
+    assign second_address = 29'(second_row_sum << place_granule_shift);
 
     always_comb begin
       mapped.id = place_id;
