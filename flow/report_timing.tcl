@@ -12,26 +12,31 @@ report_wns >> $reports/timing_summary.rpt
 report_worst_slack -max >> $reports/timing_summary.rpt
 report_worst_slack -min >> $reports/timing_summary.rpt
 
-# The worst endpoints of each clock, grouped by the unit that holds the endpoint.
+# The 500 worst endpoints of each clock, grouped by the unit that holds the endpoint.
 set summary [open $reports/timing_by_unit.txt w]
 foreach clock {fclk mclk rclk} {
+  set paths [find_timing_paths -path_group $clock -path_delay max -group_path_count 500]
+  puts $summary "$clock: worst slack [format %.1f [get_property [lindex $paths 0] slack]] ps"
   set worst {}
   set failing {}
-  foreach path [find_timing_paths -path_group $clock -path_delay max -group_path_count 20000 -slack_max 0] {
+  foreach path $paths {
     set name [get_full_name [get_property $path endpoint]]
-    set unit [lindex [split $name .] 0]
+    set unit [expr {[string match *.* $name] ? [lindex [split $name .] 0] : "ports"}]
     set slack [get_property $path slack]
-    if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} {
+    if {![dict exists $worst $unit]} {
       dict set worst $unit $slack
       dict set example $unit "[get_full_name [get_property $path startpoint]] -> $name"
+      dict set failing $unit 0
+      dict set count $unit 0
     }
-    dict incr failing $unit
+    dict incr count $unit
+    if {$slack < 0} {
+      dict incr failing $unit
+    }
   }
-  set worst_path [lindex [find_timing_paths -path_group $clock -path_delay max] 0]
-  puts $summary "$clock: worst slack [format %.1f [get_property $worst_path slack]] ps"
-  foreach unit [lsort -command {apply {{a b} {upvar worst worst; expr {[dict get $worst $a] < [dict get $worst $b] ? -1 : 1}}}} [dict keys $worst]] {
-    puts $summary [format "  %-24s %8.1f ps %6d failing endpoints, worst %s" $unit [dict get $worst $unit] \
-      [dict get $failing $unit] [dict get $example $unit]]
+  dict for {unit slack} $worst {
+    puts $summary [format "  %-24s %8.1f ps %4d of the worst ends, %4d failing, worst %s" $unit $slack \
+      [dict get $count $unit] [dict get $failing $unit] [dict get $example $unit]]
   }
 }
 close $summary
