@@ -129,6 +129,15 @@ package ilc_pkg;
   localparam logic [1:0] SOURCE_PORT1 = 2'd1;
   localparam logic [1:0] SOURCE_COPY = 2'd2;
 
+  // a layout decoded for the mapping: shifts in 32-byte beats, channel base in whole granules
+  typedef struct packed {
+    logic [3:0] mask;
+    logic [1:0] count_log;
+    logic [2:0] granule_shift;
+    logic [3:0] row_shift;
+    logic [25:0] base;
+  } layout_decoded_t;
+
   // one granted write fragment waiting for its channel
   typedef struct packed {
     logic [1:0] source;

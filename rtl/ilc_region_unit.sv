@@ -22,6 +22,7 @@ module ilc_region_unit
 
   // mapping state
   output descriptor_t [REGIONS-1:0]   descriptor,
+  output layout_decoded_t [REGIONS:0] decoded,
   output logic [2:0]                  migration_region,
   output layout_t                     migration_target,
   output logic [PAGE_INDEX_BITS-1:0]  migration_pointer,
@@ -117,6 +118,29 @@ module ilc_region_unit
     end
 
     assign descriptor[region] = value_held;
+  end
+
+  // Layouts decoded for the mapping, region r at r and the migration target at REGIONS. They follow the
+  // descriptors a cycle later, within the two cycles in which a change is announced.
+  function automatic layout_decoded_t decode(input layout_t layout);
+    layout_decoded_t result;
+    case (layout.mask)
+      4'b0011, 4'b0101, 4'b0110, 4'b1001, 4'b1010, 4'b1100: result.count_log = 2'd1;
+      4'b1111: result.count_log = 2'd2;
+      default: result.count_log = 2'd0;
+    endcase
+    result.mask = layout.mask;
+    result.granule_shift = 3'd3 + layout.granule;
+    result.row_shift = 4'd3 + 4'(layout.granule) + 4'(result.count_log);
+    result.base = 26'(layout.channel_base) << (3'd4 - layout.granule);
+    return result;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int region = 0; region < REGIONS; region++) begin
+      decoded[region] <= decode(descriptor[region].layout);
+    end
+    decoded[REGIONS] <= decode(migration_target);
   end
 
   // migration state

@@ -12,10 +12,10 @@ module ilc_request_map
 
   // region unit state
   input  descriptor_t [REGIONS-1:0]         descriptor,
+  input  layout_decoded_t [REGIONS:0]       decoded,
   input  logic [2:0]                        migration_region,
   input  logic                              migration_split,
   input  logic                              migration_hold,
-  input  layout_t                           migration_target,
   input  logic [27:0]                       copy_page,
   input  logic                              flush,
 
@@ -112,18 +112,22 @@ module ilc_request_map
     end
 
     // stage two: layout choice and offset
-    descriptor_t region_descriptor;
-    logic        in_migration;
-    logic        use_target;
-    logic        held;
-    logic [1:0]  resp;
-    logic [27:0] page_offset;
+    logic [27:0]     base_page;
+    layout_decoded_t region_layout;
+    layout_decoded_t layout;
+    logic            in_migration;
+    logic            use_target;
+    logic            held;
+    logic [1:0]      resp;
+    logic [27:0]     page_offset;
 
     always_comb begin
-      region_descriptor = '0;
+      base_page = '0;
+      region_layout = '0;
       for (int region = 0; region < REGIONS; region++) begin
         if (match_region[region]) begin
-          region_descriptor = region_descriptor | descriptor[region];
+          base_page = base_page | descriptor[region].base_page;
+          region_layout = region_layout | decoded[region];
         end
       end
     end
@@ -131,7 +135,8 @@ module ilc_request_map
     assign in_migration = migration_split && match_region[migration_region];
     assign use_target = in_migration && match_below;
     assign held = in_migration && migration_hold && match_at;
-    assign page_offset = match_request.addr[39:12] - region_descriptor.base_page;
+    assign page_offset = match_request.addr[39:12] - base_page;
+    assign layout = use_target ? decoded[REGIONS] : region_layout;
 
     // No region beats an unsupported burst, and a memory reset turns only otherwise good requests into SLVERR.
     always_comb begin
@@ -142,21 +147,6 @@ module ilc_request_map
       end else begin
         resp = RESP_OKAY;
       end
-    end
-
-    // The layout is decoded here: shifts for the granule and for a row of granules across the channels, and the
-    // channel base scaled to whole granules, which has no bits below them.
-    layout_t     layout;
-    logic [1:0]  count_log;
-
-    assign layout = use_target ? migration_target : region_descriptor.layout;
-
-    always_comb begin
-      case (layout.mask)
-        4'b0011, 4'b0101, 4'b0110, 4'b1001, 4'b1010, 4'b1100: count_log = 2'd1;
-        4'b1111: count_log = 2'd2;
-        default: count_log = 2'd0;
-      endcase
     end
 
     logic [7:0]  map_id;
@@ -178,10 +168,10 @@ module ilc_request_map
         map_held <= held;
         map_offset <= {page_offset, match_request.addr[11:5]};
         map_mask <= layout.mask;
-        map_count_log <= count_log;
-        map_granule_shift <= 3'd3 + layout.granule;
-        map_row_shift <= 4'd3 + 4'(layout.granule) + 4'(count_log);
-        map_base <= 26'(layout.channel_base) << (3'd4 - layout.granule);
+        map_count_log <= layout.count_log;
+        map_granule_shift <= layout.granule_shift;
+        map_row_shift <= layout.row_shift;
+        map_base <= layout.base;
       end
     end
 

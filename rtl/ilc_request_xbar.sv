@@ -1,7 +1,7 @@
 // Request crossbar: one grant decision a cycle for all four channels.
 // The requesters are the read and write heads of both ports and the copy engine, under one rotating priority.
-// A request is granted with all of its fragments or not at all. The decision is registered, loads the channel
-// command registers in the next cycle and reaches the reorder banks and write movers one cycle after that; for
+// A request is granted with all of its fragments or not at all. The decision is registered, writes the channel
+// command FIFOs in the next cycle and reaches the reorder banks and write movers one cycle after that; for
 // those two cycles no other request that touches one of its channels can be chosen, so nothing is given twice. A fabric read that holds the priority but lacks bank space keeps it, and no other fabric read may take
 // space in its banks meanwhile.
 module ilc_request_xbar
@@ -78,7 +78,7 @@ module ilc_request_xbar
   logic [CHANNELS-1:0]        write_incomplete_port;
   logic [CHANNELS-1:0][BEAT_SEQUENCE_BITS-1:0] write_incomplete_end;
 
-  assign command_room = ~channel_command_valid | channel_command_ready;
+  assign command_room = channel_command_ready;
   assign write_open = ~write_incomplete & job_ready;
 
   always_comb begin
@@ -310,28 +310,10 @@ module ilc_request_xbar
     copy_grant_fragment.beats <= 5'd16;
   end
 
-  // command registers in front of the channel command FIFOs
-  always_ff @(posedge clk) begin
-    if (!rst_n || memory_error) begin
-      channel_command_valid <= '0;
-    end else begin
-      for (int channel = 0; channel < CHANNELS; channel++) begin
-        if (command_load[channel]) begin
-          channel_command_valid[channel] <= 1'b1;
-        end else if (channel_command_ready[channel]) begin
-          channel_command_valid[channel] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      if (command_load[channel]) begin
-        channel_command[channel] <= command_next[channel];
-      end
-    end
-  end
+  // Commands go into the channel command FIFOs as the grant applies. The decision saw room in them, and no
+  // other command for those channels can come before this one.
+  assign channel_command_valid = command_load;
+  assign channel_command = command_next;
 
   // Write rule: a fabric write granted here before all of its W beats are in the port buffer blocks later
   // writes on its channels until those beats arrive, so a channel never waits for two commands' data at once.

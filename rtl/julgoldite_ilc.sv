@@ -471,6 +471,7 @@ module julgoldite_ilc #(
 
   // region unit and station
   descriptor_t [REGIONS-1:0]       descriptor;
+  layout_decoded_t [REGIONS:0]     decoded;
   logic [2:0]                      migration_region;
   layout_t                         migration_target;
   logic [PAGE_INDEX_BITS-1:0]      migration_pointer;
@@ -504,6 +505,7 @@ module julgoldite_ilc #(
     .unit_message(unit_message),
     .unit_acknowledge(unit_acknowledge),
     .descriptor(descriptor),
+    .decoded(decoded),
     .migration_region(migration_region),
     .migration_target(migration_target),
     .migration_pointer(migration_pointer),
@@ -582,10 +584,10 @@ module julgoldite_ilc #(
     .clk(fclk_tree),
     .rst_n(fabric_rst_n),
     .descriptor(descriptor),
+    .decoded(decoded),
     .migration_region(migration_region),
     .migration_split(migration_split),
     .migration_hold(migration_hold),
-    .migration_target(migration_target),
     .copy_page(copy_page),
     .flush(flush[0]),
     .fetch_valid({write_fetch_valid[0], read_fetch_valid[0]}),
@@ -605,10 +607,10 @@ module julgoldite_ilc #(
     .clk(fclk_tree),
     .rst_n(fabric_rst_n),
     .descriptor(descriptor),
+    .decoded(decoded),
     .migration_region(migration_region),
     .migration_split(migration_split),
     .migration_hold(migration_hold),
-    .migration_target(migration_target),
     .copy_page(copy_page),
     .flush(flush[1]),
     .fetch_valid({write_fetch_valid[1], read_fetch_valid[1]}),
