@@ -45,6 +45,9 @@ module ilc_region_unit
   migration_state_t state;
   logic             change;
   logic             migration_message;
+  logic             dump_begin;
+  logic             sent_done;
+  logic             sent_failed;
 
   // handshake inputs
   logic station_request_seen;
@@ -294,9 +297,6 @@ module ilc_region_unit
   logic       need_dump;
   logic [3:0] dump_index;
   logic       page_done_sent;
-  logic       dump_begin;
-  logic       sent_done;
-  logic       sent_failed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -302,6 +302,7 @@ module julgoldite_ilc #(
   logic [1:0][1:0]                             issue_take;
   logic [1:0]                                  flush;
   logic [1:0][BEAT_SEQUENCE_BITS-1:0]          beats_received;
+  logic [1:0][BEAT_SEQUENCE_BITS-1:0]          write_end_beat;
   logic [1:0][CHANNELS-1:0]                    buffer_read_request;
   logic [CHANNELS-1:0][BEAT_SEQUENCE_BITS-1:0] buffer_read_beat;
   logic [1:0][CHANNELS-1:0]                    buffer_read_grant;
@@ -552,7 +553,6 @@ module julgoldite_ilc #(
   mapped_request_t [1:0][1:0]           issue_request;
   logic [1:0][BEAT_SEQUENCE_BITS-1:0]   write_first_beat;
   logic [1:0][BEAT_SEQUENCE_BITS-1:0]   write_second_beat;
-  logic [1:0][BEAT_SEQUENCE_BITS-1:0]   write_end_beat;
   logic [1:0][27:0]                     write_page;
   logic [1:0]                           read_ask;
   logic [1:0]                           write_ask;
