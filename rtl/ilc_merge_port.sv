@@ -1,7 +1,8 @@
 // Read return of one fabric port: four bank lanes, the error lane and the R output queue.
 // Each cycle one output token goes round the lanes that are ready to read a high half, and the error lane, so
-// at most one beat a cycle enters the queue and beats of one ID leave in the order their tokens were given.
-// The token is given only while the queue has room for every beat already on its way.
+// at most one beat a cycle lands and beats of one ID leave in the order their tokens were given. A landing beat
+// goes straight to the R output when the queue is empty, and the token is given only while the queue has room
+// for every beat already on its way.
 module ilc_merge_port
   import ilc_pkg::*;
 (
@@ -31,7 +32,7 @@ module ilc_merge_port
   input  logic               r_ready
 );
 
-  localparam int QUEUE_DEPTH = 3;
+  localparam int QUEUE_DEPTH = 2;
 
   typedef struct packed {
     logic [7:0]   id;
@@ -41,7 +42,6 @@ module ilc_merge_port
   } r_beat_t;
 
   // lanes
-  logic [3:0]         lane_want_low;
   logic [3:0]         lane_want_high;
   logic [3:0]         lane_token;
   logic [3:0][4:0]    lane_index;
@@ -49,6 +49,7 @@ module ilc_merge_port
   logic [3:0]         lane_fragment_end;
   logic [3:0]         lane_read_end;
   logic [3:0][127:0]  lane_low_data;
+  logic               release_valid;
 
   for (genvar c = 0; c < 4; c++) begin : g_lane
     ilc_merge_lane u_lane (
@@ -60,11 +61,15 @@ module ilc_merge_port
       .offer(offers.offer[c]),
       .free(progress.lane_free[c]),
       .idle(progress.lane_idle[c]),
+      .release_valid(release_valid),
+      .release_index(progress.issue.index),
       .fabric_free(bank_status[c].fabric_free),
       .fabric_write(bank_status[c].fabric_write),
       .fabric_full(bank_status[c].fabric_full),
-      .want_low(lane_want_low[c]),
+      .fabric_moved(bank_status[c].fabric_moved),
       .want_high(lane_want_high[c]),
+      .token(lane_token[c]),
+      .request(bank_request[c]),
       .read_address(bank_address[c]),
       .granted(bank_granted[c]),
       .read_data(bank_read_data[c]),
@@ -75,8 +80,6 @@ module ilc_merge_port
       .low_data(lane_low_data[c])
     );
   end
-
-  assign bank_request = lane_want_low | (lane_want_high & lane_token);
 
   // error lane
   logic       error_valid;
@@ -170,6 +173,9 @@ module ilc_merge_port
     end
   end
 
+  // The last beat of a first fragment lets the second fragment of the same read take the token.
+  assign release_valid = progress.issue.valid && progress.issue.fragment_end && !progress.issue.read_end;
+
   // beat landing from the bank a cycle later
   logic       landing_error;
   logic [1:0] landing_lane;
@@ -210,10 +216,14 @@ module ilc_merge_port
   // output queue, head in slot 0
   logic [255:0] queue_data [QUEUE_DEPTH];
   logic [10:0]  queue_tag [QUEUE_DEPTH];
+  logic         queued;
   logic         pop;
+  logic         push;
   logic [1:0]   push_slot;
 
-  assign pop = (queue_count != 2'd0) && r_ready;
+  assign queued = queue_count != 2'd0;
+  assign pop = queued && r_ready;
+  assign push = landing_valid && (queued || !r_ready);
   assign push_slot = queue_count - {1'b0, pop};
 
   always_ff @(posedge fclk) begin
@@ -223,9 +233,9 @@ module ilc_merge_port
         queue_tag[i] <= '0;
       end
     end else begin
-      queue_count <= queue_count + {1'b0, landing_valid} - {1'b0, pop};
+      queue_count <= queue_count + {1'b0, push} - {1'b0, pop};
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (landing_valid && push_slot == 2'(i)) begin
+        if (push && push_slot == 2'(i)) begin
           queue_tag[i] <= {landing_beat.id, landing_beat.resp, landing_beat.last};
         end else if (pop && i < QUEUE_DEPTH - 1) begin
           queue_tag[i] <= queue_tag[i + 1];
@@ -236,7 +246,7 @@ module ilc_merge_port
 
   always_ff @(posedge fclk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (landing_valid && push_slot == 2'(i)) begin
+      if (push && push_slot == 2'(i)) begin
         queue_data[i] <= landing_beat.data;
       end else if (pop && i < QUEUE_DEPTH - 1) begin
         queue_data[i] <= queue_data[i + 1];
@@ -244,11 +254,12 @@ module ilc_merge_port
     end
   end
 
-  assign r_valid = queue_count != 2'd0;
-  assign {r_id, r_resp, r_last} = queue_tag[0];
-  assign r_data = queue_data[0];
+  // the queue head, or the landing beat when the queue is empty
+  assign r_valid = queued || landing_valid;
+  assign {r_id, r_resp, r_last} = queued ? queue_tag[0] : {landing_beat.id, landing_beat.resp, landing_beat.last};
+  assign r_data = queued ? queue_data[0] : landing_beat.data;
 
   queue_bound: assert property (@(posedge fclk) disable iff (!fabric_rst_n)
-    landing_valid |-> queue_count < 2'(QUEUE_DEPTH) || pop);
+    push |-> queue_count < 2'(QUEUE_DEPTH) || pop);
 
 endmodule

@@ -95,7 +95,7 @@ package ilc_pkg;
   localparam int QUEUE_ENTRIES = 8;
   localparam int WRITE_TRACKER_ENTRIES = 8;
   localparam int WRITE_JOB_ENTRIES = 4;
-  localparam int BEAT_SEQUENCE_BITS = 13;
+  localparam int BEAT_SEQUENCE_BITS = 14;
 
   // fabric request as it leaves a queue
   typedef struct packed {
@@ -152,6 +152,7 @@ package ilc_pkg;
     logic [6:0] fabric_free;
     logic [6:0] fabric_write;
     logic fabric_full;
+    logic fabric_moved;
     logic [3:0] copy_free;
     logic [4:0] copy_written;
     logic pointers_zero;
@@ -164,6 +165,7 @@ package ilc_pkg;
     logic [6:0] entry;
     logic [4:0] beats;
     logic final_fragment;
+    logic released;
   } lane_offer_t;
 
   // beats of a read answered without bank data (error reads, reads ended by a memory reset)

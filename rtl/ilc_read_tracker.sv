@@ -1,9 +1,9 @@
 // Outstanding reads of one fabric port, with their fragments and reorder addresses.
-// Reads of one ID are chained in grant order and only the oldest one (the head) is offered to the merge, one
-// fragment at a time, to the lane of the fragment's bank. Fragments whose data are complete go first, then one
-// whose data have started. A lane with nothing to do takes a fragment before any data are written when no other
-// read of the port waits on that bank, which keeps the lane ahead of the bank and the return latency short. Error reads, and the rest of every read owed when the memory
-// side is reset, go to the error lane, which answers them without bank data.
+// Reads of one ID are chained in grant order and only the oldest one (the head) is offered to the merge, each
+// fragment to the lane of its bank, the second as soon as the first is in a lane. Fragments whose data are
+// complete go first, then one whose data have started, and a lane with nothing to do takes a fragment before its
+// data when no other read of the port waits on that bank. Error reads, and the rest of every read owed when the
+// memory side is reset, go to the error lane, which answers them without bank data.
 module ilc_read_tracker
   import ilc_pkg::*;
 #(
@@ -62,9 +62,11 @@ module ilc_read_tracker
   entry_mask_t  valid;
   entry_mask_t  head;
   entry_mask_t  has_successor;
-  entry_mask_t  started;
+  entry_mask_t  first_taken;
+  entry_mask_t  second_taken;
+  entry_mask_t  first_done;
+  entry_mask_t  answering;
   entry_mask_t  failed;
-  entry_mask_t  second;
   entry_mask_t  flags_valid;
   entry_mask_t  data_started;
   entry_mask_t  data_complete;
@@ -137,12 +139,12 @@ module ilc_read_tracker
     assign entry[k] = fields;
   end
 
-  // data of the current fragment in its bank
+  // The fragment an entry offers next: the first, then the second once the first is in a lane.
   read_fragment_t current [ENTRIES];
 
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
-      current[k] = entry[k].fragment[second[k]];
+      current[k] = entry[k].fragment[first_taken[k]];
     end
   end
 
@@ -184,26 +186,32 @@ module ilc_read_tracker
   entry_index_t    lane_pick [4];
   entry_index_t    lane_start [4];
   entry_index_t    error_pick;
-  entry_mask_t     taken;
-  logic [ENTRIES-1:0] has_fragments;
+  entry_mask_t     lane_taken;
+  entry_mask_t     error_taken_mask;
+  entry_mask_t     first_taking;
+  entry_mask_t     has_fragments;
+  entry_mask_t     two_fragments;
+  entry_mask_t     offerable;
   logic [ENTRIES-1:0] on_lane [4];
 
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
       has_fragments[k] = entry[k].fragments != 2'd0;
+      two_fragments[k] = entry[k].fragments == 2'd2;
       for (int c = 0; c < 4; c++) begin
         on_lane[c][k] = current[k].channel == 2'(c);
       end
     end
   end
 
-  assign fragment_ready = valid & head & ~started & ~failed & has_fragments & {ENTRIES{!memory_reset_seen}};
-  assign error_ready = valid & head & ~started & (~has_fragments | failed) & {ENTRIES{!memory_reset_seen}};
+  assign offerable = ~first_taken | (two_fragments & ~second_taken);
+  assign fragment_ready = valid & head & ~failed & has_fragments & offerable & {ENTRIES{!memory_reset_seen}};
+  assign error_ready = valid & head & ~answering & (~has_fragments | failed) & {ENTRIES{!memory_reset_seen}};
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       entry_index_t   pick;
-      lane_pending[c] = valid & has_fragments & ~failed & on_lane[c];
+      lane_pending[c] = valid & has_fragments & ~failed & offerable & on_lane[c];
       lane_waiting[c] = fragment_ready & on_lane[c];
       lane_complete[c] = lane_waiting[c] & flags_valid & data_complete;
       lane_started[c] = lane_waiting[c] & flags_valid & data_started;
@@ -221,7 +229,8 @@ module ilc_read_tracker
       offers.offer[c].id = entry[pick].id;
       offers.offer[c].entry = current[pick].entry;
       offers.offer[c].beats = current[pick].beats;
-      offers.offer[c].final_fragment = second[pick] || (entry[pick].fragments == 2'd1);
+      offers.offer[c].final_fragment = first_taken[pick] || (entry[pick].fragments == 2'd1);
+      offers.offer[c].released = !first_taken[pick] || first_done[pick] || advancing[pick];
     end
     error_pick = lowest(error_ready);
     offers.error_valid = error_ready != '0;
@@ -239,16 +248,16 @@ module ilc_read_tracker
   assign error_taken = offers.error_valid && progress.error_free;
 
   always_comb begin
-    taken = '0;
+    lane_taken = '0;
     for (int c = 0; c < 4; c++) begin
       if (offer_taken[c]) begin
-        taken = taken | one_hot(lane_pick[c]);
+        lane_taken = lane_taken | one_hot(lane_pick[c]);
       end
     end
-    if (error_taken) begin
-      taken = taken | one_hot(error_pick);
-    end
   end
+
+  assign error_taken_mask = error_taken ? one_hot(error_pick) : '0;
+  assign first_taking = lane_taken & ~first_taken;
 
   always_ff @(posedge fclk) begin
     if (!fabric_rst_n) begin
@@ -270,22 +279,25 @@ module ilc_read_tracker
       valid <= '0;
       head <= '0;
       has_successor <= '0;
-      started <= '0;
+      first_taken <= '0;
+      second_taken <= '0;
+      first_done <= '0;
+      answering <= '0;
       failed <= '0;
-      second <= '0;
       flags_valid <= '0;
     end else begin
       valid <= valid_next;
       head <= (head & ~allocating) | promoted | (tail_match != '0 ? '0 : allocating);
       has_successor <= (has_successor & ~allocating) | (grant_valid ? tail_match : '0);
-      second <= (second & ~allocating) | advancing;
-      flags_valid <= ~(allocating | advancing);
+      first_taken <= (first_taken & ~allocating) | first_taking;
+      second_taken <= (second_taken & ~allocating) | (lane_taken & first_taken);
+      first_done <= (first_done & ~allocating) | advancing;
+      answering <= (answering & ~allocating) | error_taken_mask;
+      flags_valid <= ~(allocating | first_taking);
       if (memory_reset_seen) begin
-        started <= (started & ~allocating & ~advancing & ~(has_fragments & ~failed)) | taken;
         failed <= (failed & ~allocating) | (valid & has_fragments) |
                   (grant.fragments != 2'd0 ? allocating : '0);
       end else begin
-        started <= (started & ~allocating & ~advancing) | taken;
         failed <= failed & ~allocating;
       end
     end

@@ -168,6 +168,7 @@ module ilc_reorder_bank
   logic [7:0]  reserve_sum;
   logic [5:0]  copy_free_pair;
   logic [7:0]  fabric_seen_count;
+  logic [7:0]  fabric_seen_gray;
   logic [6:0]  fabric_write_address;
   logic [6:0]  fabric_write_address_next;
   logic [7:0]  fabric_write_step;
@@ -235,6 +236,7 @@ module ilc_reorder_bank
       space_fabric <= FABRIC_SIZE;
       space_copy <= COPY_SIZE;
       fabric_seen_count <= '0;
+      fabric_seen_gray <= '0;
       fabric_write_address <= '0;
       fabric_full <= 1'b0;
       copy_written <= '0;
@@ -249,6 +251,7 @@ module ilc_reorder_bank
       space_fabric <= FABRIC_SIZE - (reserve_fabric_count_next - free_fabric_count_next);
       space_copy <= COPY_SIZE - (reserve_copy_count_next - free_copy_count_next);
       fabric_seen_count <= fabric_written_count;
+      fabric_seen_gray <= fabric_gray_seen;
       fabric_write_address <= fabric_write_address_next;
       fabric_full <= fabric_written_next == FABRIC_SIZE;
       copy_written <= copy_written_count - free_copy_count_next;
@@ -263,6 +266,7 @@ module ilc_reorder_bank
   assign status.fabric_free = free_fabric_address;
   assign status.fabric_write = fabric_write_address;
   assign status.fabric_full = fabric_full;
+  assign status.fabric_moved = fabric_gray_seen != fabric_seen_gray;
   assign status.copy_free = free_copy_count[3:0];
   assign status.copy_written = copy_written;
   assign status.pointers_zero = pointers_zero;
