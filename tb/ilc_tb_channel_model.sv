@@ -44,7 +44,7 @@ module ilc_tb_channel_model #(
   } write_beat_t;
 
   // settings, changed by the testbench between phases
-  int read_latency = 70;
+  int read_latency = 72;
   int extra_latency = 0;
   int queue_limit = 64;
   int command_ready_percent = 100;

@@ -490,7 +490,7 @@ module ilc_tb_scoreboard #(
     chosen_alternative[tag] = 1;
     for (int c = 0; c < 4; c++) begin
       fragment_t kept [$];
-      foreach (expected[c][i]) begin
+      for (int i = 0; i < expected[c].size(); i++) begin
         if (!(int'(expected[c][i].tag) == tag && !expected[c][i].alternative)) kept.push_back(expected[c][i]);
       end
       expected[c] = kept;
@@ -864,7 +864,7 @@ module ilc_tb_scoreboard #(
     int count;
     count = 0;
     for (int c = 0; c < 4; c++) begin
-      foreach (expected[c][i]) begin
+      for (int i = 0; i < expected[c].size(); i++) begin
         if (!expected[c][i].optional) count++;
       end
     end
@@ -880,13 +880,13 @@ module ilc_tb_scoreboard #(
 
   function automatic void make_fragments_optional(input int tag, input bit relaxed);
     for (int c = 0; c < 4; c++) begin
-      foreach (expected[c][i]) begin
+      for (int i = 0; i < expected[c].size(); i++) begin
         if (int'(expected[c][i].tag) == tag) begin
           expected[c][i].optional = 1'b1;
           if (relaxed) expected[c][i].relaxed = 1'b1;
         end
       end
-      foreach (write_commands[c][i]) begin
+      for (int i = 0; i < write_commands[c].size(); i++) begin
         if (int'(write_commands[c][i].tag) == tag && relaxed) write_commands[c][i].relaxed = 1'b1;
       end
     end
@@ -895,7 +895,7 @@ module ilc_tb_scoreboard #(
   function automatic void drop_optional_fragments();
     for (int c = 0; c < 4; c++) begin
       fragment_t kept [$];
-      foreach (expected[c][i]) begin
+      for (int i = 0; i < expected[c].size(); i++) begin
         if (!expected[c][i].optional) kept.push_back(expected[c][i]);
       end
       expected[c] = kept;
@@ -906,7 +906,7 @@ module ilc_tb_scoreboard #(
   function automatic void fabric_reset();
     for (int port = 0; port < 2; port++) begin
       for (int id = 0; id < 256; id++) begin
-        foreach (read_order[port][id][i]) begin
+        for (int i = 0; i < read_order[port][id].size(); i++) begin
           int tag;
           tag = read_order[port][id][i];
           if (reads[tag].error_resp == OKAY) release_beats(1'b0, reads[tag].first_beat, int'(reads[tag].span));
@@ -916,7 +916,7 @@ module ilc_tb_scoreboard #(
         read_order[port][id].delete();
       end
       read_waiting[port].delete();
-      foreach (write_order[port][i]) begin
+      for (int i = 0; i < write_order[port].size(); i++) begin
         int tag;
         write_record_t record;
         tag = write_order[port][i];
@@ -1060,7 +1060,7 @@ module ilc_tb_scoreboard #(
     if (len % 2 != 1) fail($sformatf("ch%0d: command length %0d is not an odd cmd_len", channel, len));
     found = -1;
     for (int pass = 0; pass < 2 && found < 0; pass++) begin
-      foreach (expected[channel][i]) begin
+      for (int i = 0; i < expected[channel].size(); i++) begin
         int chosen;
         chosen = alternative_of(int'(expected[channel][i].tag));
         if (found < 0 && expected[channel][i].optional == (pass == 1) && expected[channel][i].write == write
@@ -1106,7 +1106,7 @@ module ilc_tb_scoreboard #(
         chosen_alternative[tag] = int'(fragment.alternative);
         for (int c = 0; c < 4; c++) begin
           fragment_t kept [$];
-          foreach (expected[c][i]) begin
+          for (int i = 0; i < expected[c].size(); i++) begin
             if (!(int'(expected[c][i].tag) == tag && expected[c][i].alternative != fragment.alternative)) begin
               kept.push_back(expected[c][i]);
             end
@@ -1178,7 +1178,7 @@ module ilc_tb_scoreboard #(
   function automatic void rebind_write(input int channel, input logic [127:0] data, input logic [15:0] mask);
     fragment_t bound;
     bound = write_commands[channel][0];
-    foreach (expected[channel][i]) begin
+    for (int i = 0; i < expected[channel].size(); i++) begin
       if (expected[channel][i].write && expected[channel][i].line == bound.line && expected[channel][i].len == bound.len
           && expected[channel][i].tag != bound.tag && beat_matches(expected[channel][i], 0, data, mask)) begin
         fragment_t other;
@@ -1211,7 +1211,7 @@ module ilc_tb_scoreboard #(
         write_commands[channel][i] = bound;
         first_entry = -1;
         second_entry = -1;
-        foreach (command_log_tag[channel][entry]) begin
+        for (int entry = 0; entry < command_log_tag[channel].size(); entry++) begin
           if (command_log_tag[channel][entry] == int'(bound.tag)) first_entry = entry;
           if (command_log_tag[channel][entry] == int'(write_commands[channel][0].tag)) second_entry = entry;
         end
@@ -1504,7 +1504,7 @@ module ilc_tb_scoreboard #(
   // leftovers once the traffic has stopped
   function automatic void check_quiet(input string phase);
     for (int c = 0; c < 4; c++) begin
-      foreach (expected[c][i]) begin
+      for (int i = 0; i < expected[c].size(); i++) begin
         if (!expected[c][i].optional) begin
           fail($sformatf("%s: ch%0d never took the %s command at line %h len %0d", phase, c,
                          expected[c][i].write ? "write" : "read", expected[c][i].line, expected[c][i].len));
@@ -1572,7 +1572,7 @@ module ilc_tb_scoreboard #(
       end
       if (!rst_memory_n) begin
         for (int c = 0; c < 4; c++) begin
-          foreach (write_commands[c][i]) begin
+          for (int i = 0; i < write_commands[c].size(); i++) begin
             if (write_commands[c][i].tag == 0) mark_copy_unknown(c, longint'(write_commands[c][i].line));
           end
           write_commands[c].delete();

@@ -163,32 +163,40 @@ module julgoldite_ilc_tb;
   initial begin
     #0.1;
     forever begin
-      #(fclk_period / 2.0);
-      fclk = ~fclk;
+      #($floor(fclk_period * 500.0) / 1000.0);
+      fclk = 1'b1;
+      #(fclk_period - $floor(fclk_period * 500.0) / 1000.0);
+      fclk = 1'b0;
     end
   end
 
   initial begin
     #0.37;
     forever begin
-      #(MCLK_PERIOD / 2.0);
-      mclk = ~mclk;
+      #($floor(MCLK_PERIOD * 500.0) / 1000.0);
+      mclk = 1'b1;
+      #(MCLK_PERIOD - $floor(MCLK_PERIOD * 500.0) / 1000.0);
+      mclk = 1'b0;
     end
   end
 
   initial begin
     #1.3;
     forever begin
-      #(RCLK_PERIOD / 2.0);
-      rclk = ~rclk;
+      #($floor(RCLK_PERIOD * 500.0) / 1000.0);
+      rclk = 1'b1;
+      #(RCLK_PERIOD - $floor(RCLK_PERIOD * 500.0) / 1000.0);
+      rclk = 1'b0;
     end
   end
 
   initial begin
     #2.1;
     forever begin
-      #(TCLK_PERIOD / 2.0);
-      tclk = ~tclk;
+      #($floor(TCLK_PERIOD * 500.0) / 1000.0);
+      tclk = 1'b1;
+      #(TCLK_PERIOD - $floor(TCLK_PERIOD * 500.0) / 1000.0);
+      tclk = 1'b0;
     end
   end
 
@@ -646,6 +654,7 @@ module julgoldite_ilc_tb;
     int read_percent = 50;
     int port_limit = 12;
     int id_count = 8;
+    int traffic_gap = 0;
     bit traffic_stop = 1'b0;
     bit traffic_pause [0:1];
     int issued [0:1];
@@ -737,6 +746,7 @@ module julgoldite_ilc_tb;
           random_transfer(port);
           done++;
           if (random_below(4) == 0) @(posedge fclk);
+          repeat (random_below(traffic_gap + 1)) @(posedge fclk);
         end
       end
     endtask
@@ -1053,7 +1063,7 @@ module julgoldite_ilc_tb;
 
     // requests that meet on one address or on shared resources
     function int position_in_log(input int channel, input int tag);
-      foreach (u_scoreboard.command_log_tag[channel][i]) begin
+      for (int i = 0; i < u_scoreboard.command_log_tag[channel].size(); i++) begin
         if (u_scoreboard.command_log_tag[channel][i] == tag) return i;
       end
       return -1;
@@ -1195,6 +1205,7 @@ module julgoldite_ilc_tb;
     endfunction
 
     task test_collide();
+      int port_first [0:1];
       logic [7:0][255:0] data0;
       logic [7:0][255:0] data1;
       logic [7:0][31:0] strobes0;
@@ -1215,6 +1226,8 @@ module julgoldite_ilc_tb;
       u_scoreboard.log_commands = 1'b1;
 
       // R1: split writes of opposite channel order in one cycle, at every priority phase
+      port_first[0] = 0;
+      port_first[1] = 0;
       for (int variant = 0; variant < 5; variant++) begin
         prime_priority(variant, spare);
         u_scoreboard.clear_command_log();
@@ -1223,10 +1236,19 @@ module julgoldite_ilc_tb;
         same_cycle_writes(base + 64'h0C0, base + (variant % 2 == 0 ? 64'h1C0 : 64'h11C0), data0, data1, strobes0, strobes1,
                           tag0, tag1);
         check_pair_order(tag0, tag1, $sformatf("collide R1, phase %0d", variant));
+        if (position_in_log(0, tag0) >= 0 && position_in_log(0, tag1) >= 0) begin
+          if (position_in_log(0, tag0) < position_in_log(0, tag1)) port_first[0]++;
+          else port_first[1]++;
+        end
         wait_quiet(3000, "collide R1");
         tag0 = issue_read(1, 1, base + 64'h0C0, 7);
         tag1 = issue_read(0, 1, base + (variant % 2 == 0 ? 64'h1C0 : 64'h11C0), 7);
         wait_quiet(3000, "collide R1 read back");
+      end
+
+      if (port_first[0] == 0 || port_first[1] == 0) begin
+        fail($sformatf("collide R1: the pair met only one arbitration order (port 0 first %0d times, port 1 first %0d times)",
+                       port_first[0], port_first[1]));
       end
 
       // two writes to one address in one cycle, full and partial strobes
@@ -1591,6 +1613,7 @@ module julgoldite_ilc_tb;
       add_region(1, 28'h0500010, 3, 2, 4'b0011);
       add_region(2, 28'h0500020, 2, 1, 4'b0100);
       traffic_regions = '{0, 1};
+      traffic_gap = 16;
 
       // data before
       fill_region(0);
@@ -1748,6 +1771,7 @@ module julgoldite_ilc_tb;
 
       // memory reset during COPY
       traffic_regions = '{0, 1};
+      traffic_gap = 12;
       masters_pressure(90, 90, 95);
       traffic_background();
       start_migration(0, 1, 4'b0011, allocate_channel_pages(2, 4'b0011), 0, "migrate_fault, memory reset");
@@ -2211,6 +2235,7 @@ module julgoldite_ilc_tb;
       longint unsigned write_start;
       real start;
       real cycles;
+      real window;
       if (port == 0) u_port0.read_limit = read_limit;
       else u_port1.read_limit = read_limit;
       streaming = 1'b1;
@@ -2223,10 +2248,12 @@ module julgoldite_ilc_tb;
       write_start = u_scoreboard.write_beats_seen[port];
       start = $realtime;
       wait_fclk(2500);
-      cycles = ($realtime - start) / fclk_period;
+      cycles = 2500.0;
       read_rate = real'(u_scoreboard.read_beats_seen[port] - read_start) / cycles;
       write_rate = real'(u_scoreboard.write_beats_seen[port] - write_start) / cycles;
+      window = ($realtime - start) / fclk_period;
       streaming = 1'b0;
+      if (window < 2490.0 || window > 2510.0) fail($sformatf("%s: the window lasted %0.1f periods, not 2500 cycles", what, window));
       wait_quiet(20000, what);
       if (port == 0) u_port0.read_limit = 0;
       else u_port1.read_limit = 0;
