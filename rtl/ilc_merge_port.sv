@@ -255,8 +255,11 @@ module ilc_merge_port
   end
 
   // the queue head, or the landing beat when the queue is empty
+  logic [10:0] landing_tag;
+
+  assign landing_tag = landing_valid ? {landing_beat.id, landing_beat.resp, landing_beat.last} : '0;
   assign r_valid = queued || landing_valid;
-  assign {r_id, r_resp, r_last} = queued ? queue_tag[0] : {landing_beat.id, landing_beat.resp, landing_beat.last};
+  assign {r_id, r_resp, r_last} = queued ? queue_tag[0] : landing_tag;
   assign r_data = queued ? queue_data[0] : landing_beat.data;
 
   queue_bound: assert property (@(posedge fclk) disable iff (!fabric_rst_n)
