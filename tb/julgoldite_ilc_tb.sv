@@ -1,8 +1,3 @@
-`include "tb/ilc_tb_fabric_master.sv"
-`include "tb/ilc_tb_channel_model.sv"
-`include "tb/ilc_tb_ring_master.sv"
-`include "tb/ilc_tb_scoreboard.sv"
-
 // Self-checking top-level testbench of julgoldite_ilc
 module julgoldite_ilc_tb;
   timeunit 1ns;
