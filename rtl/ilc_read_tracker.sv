@@ -224,7 +224,8 @@ module ilc_read_tracker
       end
       lane_pick[c] = pick;
       offers.offer_valid[c] = (lane_started[c] != '0) ||
-                              (progress.lane_idle[c] && (lane_waiting[c] != '0) && $onehot(lane_pending[c]));
+                              (progress.lane_idle[c] && (lane_waiting[c] != '0) && (lane_pending[c] != '0) &&
+                               ((lane_pending[c] & (lane_pending[c] - 1'b1)) == '0));
       offers.offer[c].index = 5'(pick);
       offers.offer[c].id = entry[pick].id;
       offers.offer[c].entry = current[pick].entry;
