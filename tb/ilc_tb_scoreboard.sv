@@ -1530,9 +1530,15 @@ module ilc_tb_scoreboard #(
     end
   end
 
+  // transfers in flight when the memory reset is asserted may end in SLVERR from that moment on
+  always @(negedge rst_memory_n) begin
+    if (monitoring) memory_reset();
+  end
+
   // fabric side
   always @(posedge fclk) begin
     if (monitoring) begin
+      if (!rst_memory_n) memory_reset();
       if (fab0_arvalid && fab0_arready) address_handshake(0, 1'b0, int'(fab0_arid), fab0_araddr, int'(fab0_arlen), $realtime);
       if (fab1_arvalid && fab1_arready) address_handshake(1, 1'b0, int'(fab1_arid), fab1_araddr, int'(fab1_arlen), $realtime);
       if (fab0_awvalid && fab0_awready) address_handshake(0, 1'b1, int'(fab0_awid), fab0_awaddr, int'(fab0_awlen), $realtime);
