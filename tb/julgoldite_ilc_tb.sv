@@ -1173,6 +1173,43 @@ module julgoldite_ilc_tb;
       for (int b = 0; b < 8; b++) u_scoreboard.set_reference(addr + 64'(32 * b), returned[b]);
     endtask
 
+    // a read and a write of one address in one cycle: each fragment of the read sees the old or the new data
+    task read_meets_write(input longint unsigned addr, input int write_port, input string what);
+      logic [7:0][255:0] data;
+      logic [7:0][31:0] strobes;
+      logic [7:0][255:0] prior;
+      logic [7:0][255:0] returned;
+      int write_tag;
+      int read_tag;
+      int boundary;
+      random_payload(7, data, strobes);
+      prior = reference_burst(addr, 7);
+      boundary = 8;
+      for (int b = 1; b < 8; b++) begin
+        if (boundary == 8 && ((addr + 64'(32 * b)) & 64'hFF) == 64'h0) boundary = b;
+      end
+      @(posedge fclk);
+      write_tag = issue_write(write_port, 24, addr, 7, data, strobes);
+      u_scoreboard.mark_unknown(addr >> 5, 8);
+      read_tag = issue_read(1 - write_port, 25, addr, 7);
+      u_scoreboard.capture_read(read_tag);
+      wait_read(read_tag, 3000, what);
+      wait_write(write_tag, 3000, what);
+      returned = u_scoreboard.read_returned[read_tag];
+      for (int fragment = 0; fragment < 2; fragment++) begin
+        bit all_old;
+        bit all_new;
+        all_old = 1'b1;
+        all_new = 1'b1;
+        for (int b = (fragment == 0 ? 0 : boundary); b < (fragment == 0 ? boundary : 8); b++) begin
+          if (returned[b] != prior[b]) all_old = 1'b0;
+          if (returned[b] != data[b]) all_new = 1'b0;
+        end
+        if (!all_old && !all_new) fail($sformatf("%s: fragment %0d of the read is neither the old nor the new data", what, fragment));
+      end
+      for (int b = 0; b < 8; b++) u_scoreboard.set_reference(addr + 64'(32 * b), data[b]);
+    endtask
+
     // fill the reorder bank of each channel in the list with eight-beat reads, RREADY held low on both ports
     task fill_banks(input int r, input int reads_per_bank, input int channels [$], output int tags [$]);
       foreach (channels[c]) begin
@@ -1252,6 +1289,13 @@ module julgoldite_ilc_tb;
         u_scoreboard.clear_command_log();
         same_address_pair(base + 64'h2C0 + 64'(variant * 64'h400), variant >= 3, $sformatf("collide, one address, phase %0d", variant));
         wait_quiet(3000, "collide one address");
+      end
+
+      // a read and a write of one split burst in one cycle, from either port
+      for (int variant = 0; variant < 4; variant++) begin
+        prime_priority(variant, spare);
+        read_meets_write(base + 64'h1AC0 + 64'(variant * 64'h200), variant % 2, $sformatf("collide, read meets write %0d", variant));
+        wait_quiet(3000, "collide, read meets write");
       end
 
       // M2: reads at the R1 offsets into banks 0 and 1 filled to 16 entries and then to 12
