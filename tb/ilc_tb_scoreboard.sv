@@ -1527,8 +1527,49 @@ module ilc_tb_scoreboard #(
     for (int p = 0; p < 2; p++) begin
       read_beats_seen[p] = 0;
       write_beats_seen[p] = 0;
+      r_waiting[p] = 1'b0;
+      b_waiting[p] = 1'b0;
+    end
+    for (int c = 0; c < 4; c++) begin
+      command_waiting[c] = 1'b0;
+      beat_waiting[c] = 1'b0;
     end
   end
+
+  // a valid held against back-pressure keeps its payload until the handshake
+  logic [266:0] r_held [0:1];
+  logic [9:0] b_held [0:1];
+  bit r_waiting [0:1];
+  bit b_waiting [0:1];
+  logic [38:0] command_held [0:3];
+  logic [144:0] beat_held [0:3];
+  bit command_waiting [0:3];
+  bit beat_waiting [0:3];
+
+  function automatic void hold_fabric(input int port, input bit rvalid, input bit rready, input logic [266:0] r_payload,
+                                      input bit bvalid, input bit bready, input logic [9:0] b_payload);
+    if (r_waiting[port] && (!rvalid || r_payload != r_held[port])) fail($sformatf("port %0d: R changed before its handshake", port));
+    if (b_waiting[port] && (!bvalid || b_payload != b_held[port])) fail($sformatf("port %0d: B changed before its handshake", port));
+    r_waiting[port] = rvalid && !rready;
+    r_held[port] = r_payload;
+    b_waiting[port] = bvalid && !bready;
+    b_held[port] = b_payload;
+  endfunction
+
+  function automatic void hold_channel(input int channel, input bit cmd_valid, input bit cmd_ready,
+                                       input logic [38:0] command, input bit wvalid, input bit wready,
+                                       input logic [144:0] beat);
+    if (command_waiting[channel] && (!cmd_valid || command != command_held[channel])) begin
+      fail($sformatf("ch%0d: command changed before its handshake", channel));
+    end
+    if (beat_waiting[channel] && (!wvalid || beat != beat_held[channel])) begin
+      fail($sformatf("ch%0d: write beat changed before its handshake", channel));
+    end
+    command_waiting[channel] = cmd_valid && !cmd_ready;
+    command_held[channel] = command;
+    beat_waiting[channel] = wvalid && !wready;
+    beat_held[channel] = beat;
+  endfunction
 
   // transfers in flight when the memory reset is asserted may end in SLVERR from that moment on
   always @(negedge rst_memory_n) begin
@@ -1563,6 +1604,18 @@ module ilc_tb_scoreboard #(
       end
       if (!rst_fabric_n) fabric_reset();
       if (!rst_memory_n) memory_reset();
+
+      if (rst_fabric_n) begin
+        hold_fabric(0, fab0_rvalid, fab0_rready, {fab0_rid, fab0_rdata, fab0_rresp, fab0_rlast}, fab0_bvalid, fab0_bready,
+                    {fab0_bid, fab0_bresp});
+        hold_fabric(1, fab1_rvalid, fab1_rready, {fab1_rid, fab1_rdata, fab1_rresp, fab1_rlast}, fab1_bvalid, fab1_bready,
+                    {fab1_bid, fab1_bresp});
+      end else begin
+        for (int p = 0; p < 2; p++) begin
+          r_waiting[p] = 1'b0;
+          b_waiting[p] = 1'b0;
+        end
+      end
     end
   end
 
@@ -1578,6 +1631,8 @@ module ilc_tb_scoreboard #(
       end
       if (!rst_memory_n) begin
         for (int c = 0; c < 4; c++) begin
+          command_waiting[c] = 1'b0;
+          beat_waiting[c] = 1'b0;
           for (int i = 0; i < write_commands[c].size(); i++) begin
             if (write_commands[c][i].tag == 0) mark_copy_unknown(c, longint'(write_commands[c][i].line));
           end
@@ -1628,6 +1683,14 @@ module ilc_tb_scoreboard #(
         if (ch1_rvalid) channel_read_beat(1, ch1_rlast, $realtime);
         if (ch2_rvalid) channel_read_beat(2, ch2_rlast, $realtime);
         if (ch3_rvalid) channel_read_beat(3, ch3_rlast, $realtime);
+        hold_channel(0, ch0_cmd_valid, ch0_cmd_ready, {ch0_cmd_write, ch0_cmd_addr, ch0_cmd_len}, ch0_wvalid, ch0_wready,
+                     {ch0_wdata, ch0_wmask, ch0_wlast});
+        hold_channel(1, ch1_cmd_valid, ch1_cmd_ready, {ch1_cmd_write, ch1_cmd_addr, ch1_cmd_len}, ch1_wvalid, ch1_wready,
+                     {ch1_wdata, ch1_wmask, ch1_wlast});
+        hold_channel(2, ch2_cmd_valid, ch2_cmd_ready, {ch2_cmd_write, ch2_cmd_addr, ch2_cmd_len}, ch2_wvalid, ch2_wready,
+                     {ch2_wdata, ch2_wmask, ch2_wlast});
+        hold_channel(3, ch3_cmd_valid, ch3_cmd_ready, {ch3_cmd_write, ch3_cmd_addr, ch3_cmd_len}, ch3_wvalid, ch3_wready,
+                     {ch3_wdata, ch3_wmask, ch3_wlast});
       end
     end
     previous_mclk_edge = $realtime;

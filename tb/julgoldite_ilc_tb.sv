@@ -653,6 +653,11 @@ module julgoldite_ilc_tb;
     bit traffic_stop = 1'b0;
     bit traffic_pause [0:1];
     int issued [0:1];
+    int issued_narrow = 0;
+    int issued_crossing = 0;
+    int issued_single_other_bursts = 0;
+    int issued_unaligned = 0;
+    int issued_partial_strobes = 0;
 
     function bit pick_transfer(input int port, output bit write, output longint unsigned addr, output int len,
                                          output int size, output int burst, output bit lock);
@@ -712,6 +717,11 @@ module julgoldite_ilc_tb;
         return;
       end
       id = random_below(id_count);
+      if (size < 5) issued_narrow++;
+      if (len > 0 && u_scoreboard.region_of(addr) >= 0
+          && (((addr & ~64'd31) >> 8) != (((addr & ~64'd31) + 64'(32 * len)) >> 8))) issued_crossing++;
+      if (len == 0 && burst != BURST_INCR) issued_single_other_bursts++;
+      if (addr[4:0] != 5'd0) issued_unaligned++;
       if (write) begin
         logic [7:0][255:0] data;
         logic [7:0][31:0] strobes;
@@ -721,6 +731,7 @@ module julgoldite_ilc_tb;
         end else begin
           if (random_below(5) == 0) begin
             for (int b = 0; b <= len; b++) strobes[b] = 32'(random_next());
+            issued_partial_strobes++;
           end
           strobes[0] = strobes[0] & (32'hFFFFFFFF << addr[4:0]);
         end
@@ -938,6 +949,9 @@ module julgoldite_ilc_tb;
         wait_quiet(30000, $sformatf("random phase %0d", phase));
         check_channel_image($sformatf("random phase %0d", phase));
       end
+      $display("random: %0d transfers, %0d narrow, %0d bursts across a 256 B line, %0d single beats of FIXED or WRAP, %0d unaligned, %0d writes with random strobes",
+               issued[0] + issued[1], issued_narrow, issued_crossing, issued_single_other_bursts, issued_unaligned,
+               issued_partial_strobes);
     endtask
 
     // error transfers mixed with good ones under the same IDs
