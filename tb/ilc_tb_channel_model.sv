@@ -1,4 +1,4 @@
-// Channel controller model: command queue, fixed read latency and the channel's DRAM image
+// Channel controller model with its own DRAM image
 module ilc_tb_channel_model #(
   parameter int CHANNEL = 0
 ) (
@@ -43,7 +43,7 @@ module ilc_tb_channel_model #(
     logic [15:0] mask;
   } write_beat_t;
 
-  // settings, changed by the testbench between phases
+  // settings
   int read_latency = 72;
   int extra_latency = 0;
   int queue_limit = 64;
@@ -52,7 +52,7 @@ module ilc_tb_channel_model #(
   int read_gap_percent = 0;
   bit stall = 1'b0;
 
-  // DRAM image by 16-byte line, and lines that answer with rerr
+  // DRAM image and error lines
   logic [127:0] memory [longint unsigned];
   int error_lines [longint unsigned];
 
@@ -65,7 +65,7 @@ module ilc_tb_channel_model #(
   int read_beat = 0;
   logic [63:0] random_state = 64'h9E3779B97F4A7C15 + 64'(CHANNEL);
 
-  // counters for the testbench
+  // counters
   longint unsigned read_commands = 0;
   longint unsigned write_commands = 0;
   longint unsigned lines_written = 0;
@@ -117,7 +117,7 @@ module ilc_tb_channel_model #(
     return (line_a < line_b + 30'(beats_b)) && (line_b < line_a + 30'(beats_a));
   endfunction
 
-  // snapshot of a read and its rerr beats, taken when every earlier write to its lines is in memory
+  // read snapshot, once earlier writes to its lines are in
   function automatic void execute_read(inout read_command_t command);
     for (int beat = 0; beat < 16; beat++) begin
       longint unsigned line;
@@ -221,7 +221,7 @@ module ilc_tb_channel_model #(
         end
       end
 
-      // write data, committed once a command has all its beats
+      // write data
       if (wvalid && wready) begin
         write_beat_t incoming;
         incoming.data = wdata;
@@ -230,7 +230,7 @@ module ilc_tb_channel_model #(
       end
       commit_writes();
 
-      // read data in command order, beats of one command back to back unless gaps are asked for
+      // read data in command order
       rvalid <= 1'b0;
       rlast <= 1'b0;
       rerr <= 1'b0;

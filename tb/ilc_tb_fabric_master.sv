@@ -1,4 +1,4 @@
-// AXI4 master for one fabric port: queued requests, random valid gaps and response back-pressure
+// AXI4 master for one fabric port
 module ilc_tb_fabric_master #(
   parameter int PORT = 0
 ) (
@@ -61,7 +61,7 @@ module ilc_tb_fabric_master #(
     logic last;
   } write_beat_t;
 
-  // settings, changed by the testbench between phases
+  // settings
   int address_percent = 100;
   int write_percent = 100;
   int rready_percent = 100;
@@ -75,7 +75,7 @@ module ilc_tb_fabric_master #(
   write_beat_t beat_queue [$];
   logic [63:0] random_state = 64'hD1B54A32D192ED03 + 64'(PORT);
 
-  // counters for the testbench
+  // counters
   longint unsigned reads_accepted = 0;
   longint unsigned writes_accepted = 0;
   longint unsigned beats_accepted = 0;
@@ -235,7 +235,7 @@ module ilc_tb_fabric_master #(
         end
       end
 
-      // write data, free to run ahead of its address
+      // write data, may lead its address
       if (wvalid && wready) beats_accepted++;
       if (!wvalid || wready) begin
         if (beat_queue.size() != 0 && chance(write_percent)) begin

@@ -1,4 +1,4 @@
-// Configuration ring master and monitor of the station's one-cycle pass-through
+// Configuration ring master and pass-through monitor
 module ilc_tb_ring_master #(
   parameter logic [5:0] STATION = 6'd1,
   parameter int ASSERT_SLACK = 3,
@@ -52,7 +52,7 @@ module ilc_tb_ring_master #(
     return packet.valid && (packet.kind == KIND_READ || packet.kind == KIND_WRITE) && packet.station == STATION;
   endfunction
 
-  // a packet for another station, or any response, travels on unchanged
+  // packet queue
   function automatic int queue_packet(input logic [1:0] kind, input logic [5:0] station, input logic [9:0] addr,
                                       input logic [31:0] data);
     packet_t packet;

@@ -1,4 +1,4 @@
-// Scoreboard: reference memory of the fabric address space, expected channel commands and response checks
+// Scoreboard of the fabric and channel ports
 module ilc_tb_scoreboard #(
   parameter int RESET_SLACK = 2
 ) (
@@ -191,10 +191,10 @@ module ilc_tb_scoreboard #(
     logic dropped;
   } write_record_t;
 
-  // bench view of the region unit
+  // region descriptors
   region_t regions [0:7];
 
-  // reference memory: 32-byte beats with a mask of bytes whose value is known
+  // reference memory with known-byte masks
   logic [255:0] reference_data [longint unsigned];
   logic [31:0] reference_known [longint unsigned];
   int pending_reads [longint unsigned];
@@ -240,7 +240,7 @@ module ilc_tb_scoreboard #(
   int copy_writes_seen [0:3][int];
   real previous_mclk_edge = 0.0;
 
-  // command log for the directed cases: tag (0 for copy traffic), port and address handshake time
+  // command log for directed cases
   bit log_commands = 1'b0;
   int command_log_tag [0:3][$];
   bit command_log_write [0:3][$];
@@ -248,7 +248,7 @@ module ilc_tb_scoreboard #(
   real command_log_time [0:3][$];
   real handshake_log [int];
 
-  // error lines of the channel models, as the scoreboard predicts them
+  // predicted read errors
   int error_lines [0:3][longint unsigned];
 
   // results
@@ -294,7 +294,7 @@ module ilc_tb_scoreboard #(
     return {32'h5A000000 + 32'(channel), low ^ 32'hFFFF0000, low * 32'h9E3779B1, low};
   endfunction
 
-  // layout arithmetic of the specification
+  // layout arithmetic
   function automatic int channel_count(input logic [3:0] mask);
     return int'(mask[0]) + int'(mask[1]) + int'(mask[2]) + int'(mask[3]);
   endfunction
@@ -337,7 +337,7 @@ module ilc_tb_scoreboard #(
     return -1;
   endfunction
 
-  // layout that holds a page now, outside a running migration
+  // layout of a settled page
   function automatic layout_t settled_layout(input int r, input longint unsigned addr);
     if (regions[r].split && addr[39:12] < regions[r].base_page + regions[r].split_page) return regions[r].target;
     return regions[r].layout;
@@ -376,7 +376,7 @@ module ilc_tb_scoreboard #(
     end
   endfunction
 
-  // where a beat's never-written value lives: its region, base and origin layout
+  // owner of a never-written beat
   function automatic logic [63:0] owner_of(input longint unsigned beat);
     int r;
     r = region_of(beat << 5);
@@ -424,7 +424,7 @@ module ilc_tb_scoreboard #(
     reference_known.delete();
   endfunction
 
-  // walk of the reference, and where a beat lives now
+  // reference walk and beat location
   function automatic bit reference_first(output longint unsigned beat);
     return reference_data.first(beat);
   endfunction
@@ -453,7 +453,7 @@ module ilc_tb_scoreboard #(
     return chosen_alternative[tag];
   endfunction
 
-  // a transfer whose commands the block still owes, not one dropped or cut short by a reset
+  // commands still owed
   function automatic bit still_owed(input int tag);
     if (reads.exists(tag)) return !reads[tag].exposed;
     if (writes.exists(tag)) return !writes[tag].dropped && !writes[tag].exposed;
@@ -484,7 +484,7 @@ module ilc_tb_scoreboard #(
     else copy_reads_seen[channel][page] = copies_seen(1'b0, channel, page) + 1;
   endfunction
 
-  // a request that can only take the new layout (a page below the pointer, or held to the end)
+  // new layout only
   function automatic void require_new_layout(input int tag);
     if (alternative_of(tag) != -1) return;
     chosen_alternative[tag] = 1;
@@ -531,7 +531,7 @@ module ilc_tb_scoreboard #(
     end
   endfunction
 
-  // the copy stopped at page 'pointer' (the page count when it finished)
+  // migration end at a pointer
   function automatic void end_migration(input int r, input bit done, input logic [27:0] pointer);
     regions[r].migrating = 1'b0;
     if (done) begin
@@ -559,7 +559,7 @@ module ilc_tb_scoreboard #(
     else error_lines[channel][line] = count;
   endfunction
 
-  // 0 supported, else the response of a transfer that reaches no channel
+  // response class of a transfer
   function automatic logic [1:0] classify(input longint unsigned addr, input int len, input int size, input int burst);
     longint unsigned aligned;
     if (region_of(addr) < 0) return DECERR;
@@ -570,7 +570,7 @@ module ilc_tb_scoreboard #(
     return OKAY;
   endfunction
 
-  // fragments of a supported transfer under one layout
+  // fragments under one layout
   function automatic int split_transfer(input layout_t layout, input logic [27:0] base_page, input longint unsigned addr,
                                         input int beats, output piece_t pieces [0:1]);
     int count;
@@ -616,7 +616,7 @@ module ilc_tb_scoreboard #(
     expected[piece.channel].push_back(fragment);
   endfunction
 
-  // fragments of a transfer under one layout, with write data sliced into channel beats
+  // expected commands of one layout
   function automatic void add_alternative(input int tag, input int alternative, input layout_t layout);
     int r;
     piece_t pieces [0:1];
@@ -647,7 +647,7 @@ module ilc_tb_scoreboard #(
     write_fragments_total[tag] = write_fragments_total[tag] + (alternative == 0 ? count : 256 * count);
   endfunction
 
-  // one alternative per layout that the transfer may meet at its grant
+  // expected commands of a transfer
   function automatic void expect_fragments(input int tag, input bit write, input longint unsigned addr, input int beats,
                                            input logic [7:0][255:0] data, input logic [7:0][31:0] strobes);
     int r;
@@ -737,7 +737,7 @@ module ilc_tb_scoreboard #(
     end
   endfunction
 
-  // a read as the port will see it; its data come from the reference at this moment
+  // expected read
   function automatic int expect_read(input int port, input int id, input longint unsigned addr, input int len,
                                      input int size, input int burst);
     int tag;
@@ -763,7 +763,7 @@ module ilc_tb_scoreboard #(
         beat_addr = (addr & ~64'd31) + 64'(32 * b);
         data[b] = reference_beat(beat_addr);
         known[b] = reference_known_mask(beat_addr);
-        // rerr prediction from every layout the beat may take
+        // predicted read errors
         for (int alternative = 0; alternative < 3; alternative++) begin
           layout_t layout;
           int channel;
@@ -801,7 +801,7 @@ module ilc_tb_scoreboard #(
     reads[tag] = record;
   endfunction
 
-  // a write: the reference takes its data now, and reads of its beats wait for its response
+  // expected write
   function automatic int expect_write(input int port, input int id, input longint unsigned addr, input int len,
                                       input int size, input int burst, input logic [7:0][255:0] data,
                                       input logic [7:0][31:0] strobes);
@@ -967,7 +967,7 @@ module ilc_tb_scoreboard #(
     foreach (finished[i]) writes.delete(finished[i]);
   endfunction
 
-  // offset within the region of a channel line under a layout, or -1 off its channels
+  // inverse mapping
   function automatic longint offset_of_line(input layout_t layout, input int channel, input longint unsigned line);
     longint unsigned relative;
     longint unsigned granule_bytes;
@@ -995,7 +995,7 @@ module ilc_tb_scoreboard #(
     return int'(offset >> 12);
   endfunction
 
-  // copy writes of one page that land on a channel under the target layout
+  // copy writes per channel
   function automatic int copy_writes_due(input int r, input int channel, input int page);
     int count;
     count = 0;
@@ -1049,7 +1049,7 @@ module ilc_tb_scoreboard #(
     if (latency < request_latency_min) request_latency_min = latency;
   endfunction
 
-  // a command taken on a channel port, matched against the fabric transfers and the copy
+  // channel command matching
   function automatic void channel_command(input int channel, input bit write, input logic [33:0] addr, input int len,
                                           input real valid_time);
     int found;
@@ -1501,7 +1501,7 @@ module ilc_tb_scoreboard #(
     end
   endfunction
 
-  // leftovers once the traffic has stopped
+  // leftovers at quiet
   function automatic void check_quiet(input string phase);
     for (int c = 0; c < 4; c++) begin
       for (int i = 0; i < expected[c].size(); i++) begin
@@ -1536,7 +1536,7 @@ module ilc_tb_scoreboard #(
     end
   end
 
-  // a valid held against back-pressure keeps its payload until the handshake
+  // payload stability
   logic [266:0] r_held [0:1];
   logic [9:0] b_held [0:1];
   bit r_waiting [0:1];

@@ -234,10 +234,11 @@ module julgoldite_ilc_tb;
   end
 
 
-  // helpers and runs; a class, so that each becomes one routine of its own in the simulator
+  // Helpers and runs sit in a class so that the simulator compiles each one as a routine of its own.
+  // As module tasks they were all inlined into one initial block of tens of megabytes.
   class bench_sequencer;
 
-  // one fragment as the scoreboard splits a transfer: channel, first line, channel beats
+  // fragment as the scoreboard splits it
   typedef struct packed {
     logic [1:0] channel;
     logic [29:0] line;
@@ -246,7 +247,7 @@ module julgoldite_ilc_tb;
 
     logic [63:0] random_state = 64'h2545F4914F6CDD1D;
 
-    // random numbers of the bench's own, the same in every simulator
+    // random numbers, equal in every simulator
     function longint unsigned random_next();
       random_state = random_state ^ (random_state << 13);
       random_state = random_state ^ (random_state >> 7);
@@ -317,7 +318,7 @@ module julgoldite_ilc_tb;
       for (int c = 0; c < 4; c++) u_scoreboard.error_lines[c].delete();
     endfunction
 
-    // channel settings: random back-pressure, or a clean controller for the figures
+    // channel settings
     function void channels_pressure(input int command_percent, input int write_percent, input int gap_percent,
                                               input int queue_limit);
       u_channel0.command_ready_percent = command_percent;
@@ -356,7 +357,7 @@ module julgoldite_ilc_tb;
       endcase
     endfunction
 
-    // master settings of both ports
+    // master settings
     function void masters_pressure(input int address_percent, input int write_percent, input int ready_percent);
       u_port0.address_percent = address_percent;
       u_port1.address_percent = address_percent;
@@ -377,7 +378,7 @@ module julgoldite_ilc_tb;
       return port == 0 ? u_port0.idle() : u_port1.idle();
     endfunction
 
-    // ring registers, with a shadow of what software wrote
+    // ring registers and their shadow
     logic [31:0] shadow [0:255];
 
     function logic [9:0] region_register(input int r, input int index);
@@ -416,7 +417,7 @@ module julgoldite_ilc_tb;
       if (kind != ANSWER_OK) fail($sformatf("ring: read of %h answered kind %0d", addr, kind));
     endtask
 
-    // STATUS falls to 0 once changes are in effect and no restore is pending
+    // STATUS clear
     task wait_status_clear(input real limit_ns, input string what);
       real start;
       logic [31:0] status;
@@ -430,7 +431,7 @@ module julgoldite_ilc_tb;
       fail($sformatf("%s: STATUS still %h (kind %0d) after %0.0f ns", what, status, kind, limit_ns));
     endtask
 
-    // layout of the scoreboard: granule, mask, channel base page
+    // layout word
     function logic [28:0] layout_word(input int granule, input logic [3:0] mask, input logic [21:0] channel_base);
       return {3'(granule), mask, channel_base};
     endfunction
@@ -489,13 +490,13 @@ module julgoldite_ilc_tb;
                               layout_word(region_granule[r], region_mask[r], region_channel_base[r]));
     endtask
 
-    // after a reset of the station together with the region unit every register is 0
+    // registers after a station and unit reset
     function void forget_registers();
       for (int i = 0; i < 256; i++) shadow[i] = 32'h0;
       u_scoreboard.disable_all_regions();
     endfunction
 
-    // transfers: the scoreboard learns each one before its master sends it
+    // transfers
     function int issue_read(input int port, input int id, input longint unsigned addr, input int len,
                                       input int size = 5, input int burst = BURST_INCR, input bit lock = 1'b0);
       int tag;
@@ -548,7 +549,7 @@ module julgoldite_ilc_tb;
       return issue_write(port, id, addr, len, data, strobes);
     endfunction
 
-    // reference data of a burst, for masters that forward read data into a write
+    // reference data of a burst
     function logic [7:0][255:0] reference_burst(input longint unsigned addr, input int len);
       logic [7:0][255:0] data;
       data = '0;
@@ -576,7 +577,7 @@ module julgoldite_ilc_tb;
       if (!u_scoreboard.write_done(tag)) fail($sformatf("%s: write not answered within %0d cycles", what, limit_cycles));
     endtask
 
-    // quiet: every transfer answered, every expected command taken, nothing left in the channels
+    // quiet block
     function bit quiet();
       return u_scoreboard.outstanding() == 0 && master_idle(0) && master_idle(1) && u_scoreboard.pending_fragments() == 0
              && u_scoreboard.channel_work() == 0;
@@ -598,7 +599,7 @@ module julgoldite_ilc_tb;
       u_scoreboard.check_quiet(phase);
     endtask
 
-    // every known byte of the reference, read straight from the channel memories
+    // channel memory image
     function void check_channel_image(input string phase);
       longint unsigned beat;
       int checked;
@@ -632,7 +633,7 @@ module julgoldite_ilc_tb;
       $display("%s: %0d beats checked in the channel memories", phase, checked);
     endfunction
 
-    // the whole region, written or not, at the place its layout gives
+    // whole-region image
     function void check_region_image(input int r, input string phase);
       for (int page = 0; page < region_pages[r]; page++) begin
         for (int beat = 0; beat < 128; beat++) begin
@@ -642,7 +643,7 @@ module julgoldite_ilc_tb;
       check_channel_image(phase);
     endfunction
 
-    // traffic shape, changed by the runs
+    // traffic shape
     int traffic_regions [$];
     int narrow_percent = 15;
     int straddle_percent = 30;
@@ -764,7 +765,7 @@ module julgoldite_ilc_tb;
       join
     endtask
 
-    // traffic until stopped, for runs that do other work meanwhile
+    // background traffic
     task traffic_background();
       traffic_stop = 1'b0;
       fork
@@ -778,7 +779,7 @@ module julgoldite_ilc_tb;
       wait_fclk(2);
     endtask
 
-    // power-on: every reset together, then the restore and the first ready
+    // power-on
     task wait_ports_ready(input real limit_ns, input string what);
       real start;
       start = $realtime;
@@ -810,7 +811,7 @@ module julgoldite_ilc_tb;
       masters_pressure(100, 100, 100);
     endtask
 
-    // mapping vectors of the reference model: first against the bench's own mapping, then through the design
+    // mapping vectors of the reference model
     logic [255:0] map_vectors [0:8191];
 
     function logic [28:0] vector_layout(input logic [255:0] vector);
@@ -836,7 +837,7 @@ module julgoldite_ilc_tb;
         return;
       end
 
-      // every vector against the bench's mapping
+      // vectors against the bench's mapping
       wrong = 0;
       for (int i = 0; i < count; i++) begin
         logic [255:0] vector;
@@ -858,7 +859,7 @@ module julgoldite_ilc_tb;
       end
       $display("mapping: %0d vectors checked against the bench's mapping, %0d differ", count, wrong);
 
-      // a batch of up to eight vectors at once, each in its own region, none sharing a page or a channel line
+      // vector batches through the design
       batch_start = 0;
       while (batch_start < through_design && batch_start < count) begin
         int members [$];
@@ -923,7 +924,7 @@ module julgoldite_ilc_tb;
       $display("mapping: %0d vectors run through the design", batch_start);
     endtask
 
-    // random traffic over every granule and channel mask, with back-pressure everywhere
+    // random run
     task test_random();
       logic [3:0] masks [0:10];
       masks = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0011, 4'b0101, 4'b0110, 4'b1001, 4'b1010, 4'b1100, 4'b1111};
@@ -954,7 +955,7 @@ module julgoldite_ilc_tb;
                issued_partial_strobes);
     endtask
 
-    // error transfers mixed with good ones under the same IDs
+    // error transfers
     int error_reads_issued = 0;
     int error_writes_issued = 0;
 
@@ -1033,7 +1034,7 @@ module julgoldite_ilc_tb;
       add_region(1, 28'h0200100, 2, 2, 4'b0100);
       traffic_regions = '{0, 1};
 
-      // read errors: the low half of one beat in region 0, the high half of one in region 1
+      // read errors on one half-beat each
       error_addr[0] = (longint'(region_base[0] + 28'd1) << 12) + 64'h2A0;
       error_addr[1] = (longint'(region_base[1]) << 12) + 64'h520;
       line_of(0, error_addr[0], channel, line);
@@ -1052,7 +1053,7 @@ module julgoldite_ilc_tb;
       join
       wait_quiet(40000, "errors, mixed traffic");
 
-      // directed: bursts over the failing beats keep OKAY on their other beats
+      // bursts over the failing beats
       for (int e = 0; e < 2; e++) begin
         tag = issue_read(e, 1, error_addr[e] - 64'h40, 7);
         tag = issue_read(1 - e, 2, error_addr[e] + 64'h8, 0, 2, BURST_FIXED);
@@ -1060,7 +1061,7 @@ module julgoldite_ilc_tb;
       end
       wait_quiet(5000, "errors, directed reads");
 
-      // every error write and read answered once, with its own code
+      // response counts
       if (u_scoreboard.error_writes_answered != error_writes_issued || u_scoreboard.error_reads_answered != error_reads_issued) begin
         fail($sformatf("errors: %0d of %0d error writes and %0d of %0d error reads answered", u_scoreboard.error_writes_answered,
                        error_writes_issued, u_scoreboard.error_reads_answered, error_reads_issued));
@@ -1070,7 +1071,7 @@ module julgoldite_ilc_tb;
       check_channel_image("errors");
     endtask
 
-    // requests that meet on one address or on shared resources
+    // collide run
     function int position_in_log(input int channel, input int tag);
       for (int i = 0; i < u_scoreboard.command_log_tag[channel].size(); i++) begin
         if (u_scoreboard.command_log_tag[channel][i] == tag) return i;
@@ -1078,7 +1079,7 @@ module julgoldite_ilc_tb;
       return -1;
     endfunction
 
-    // move the crossbar's rotating priority by a transfer on one queue head
+    // priority phase
     task prime_priority(input int variant, input longint unsigned spare_addr);
       int tag;
       case (variant)
@@ -1091,7 +1092,7 @@ module julgoldite_ilc_tb;
       wait_quiet(2000, "collide, priming");
     endtask
 
-    // two eight-beat writes whose AW handshakes share one cycle; returns their tags
+    // write pair in one cycle
     task same_cycle_writes(input longint unsigned addr0, input longint unsigned addr1,
                                      input logic [7:0][255:0] data0, input logic [7:0][255:0] data1,
                                      input logic [7:0][31:0] strobes0, input logic [7:0][31:0] strobes1,
@@ -1117,7 +1118,7 @@ module julgoldite_ilc_tb;
       wait_write(tag1, 3000, "collide, write pair on port 1");
     endtask
 
-    // both channels must see the two writes of a pair in one order
+    // pair order per channel
     function void check_pair_order(input int tag0, input int tag1, input string what);
       int first_on [0:3];
       int seen;
@@ -1151,7 +1152,7 @@ module julgoldite_ilc_tb;
       return result;
     endfunction
 
-    // two writes to one address in one cycle: the result is one whole write after the other
+    // one address from both ports
     task same_address_pair(input longint unsigned addr, input bit partial, input string what);
       logic [7:0][255:0] data0;
       logic [7:0][255:0] data1;
@@ -1187,7 +1188,7 @@ module julgoldite_ilc_tb;
       for (int b = 0; b < 8; b++) u_scoreboard.set_reference(addr + 64'(32 * b), returned[b]);
     endtask
 
-    // a read and a write of one address in one cycle: each fragment of the read sees the old or the new data
+    // read against write
     task read_meets_write(input longint unsigned addr, input int write_port, input string what);
       logic [7:0][255:0] data;
       logic [7:0][31:0] strobes;
@@ -1224,7 +1225,7 @@ module julgoldite_ilc_tb;
       for (int b = 0; b < 8; b++) u_scoreboard.set_reference(addr + 64'(32 * b), data[b]);
     endtask
 
-    // fill the reorder bank of each channel in the list with eight-beat reads, RREADY held low on both ports
+    // bank fill
     task fill_banks(input int r, input int reads_per_bank, input int channels [$], output int tags [$]);
       foreach (channels[c]) begin
         int placed;
@@ -1271,7 +1272,7 @@ module julgoldite_ilc_tb;
       spare = longint'(region_base[3]) << 12;
       u_scoreboard.log_commands = 1'b1;
 
-      // R1: split writes of opposite channel order in one cycle, at every priority phase
+      // R1 at every priority phase
       port_first[0] = 0;
       port_first[1] = 0;
       for (int variant = 0; variant < 5; variant++) begin
@@ -1297,7 +1298,7 @@ module julgoldite_ilc_tb;
                        port_first[0], port_first[1]));
       end
 
-      // two writes to one address in one cycle, full and partial strobes
+      // one address, full and partial strobes
       for (int variant = 0; variant < 5; variant++) begin
         prime_priority(variant, spare);
         u_scoreboard.clear_command_log();
@@ -1305,14 +1306,14 @@ module julgoldite_ilc_tb;
         wait_quiet(3000, "collide one address");
       end
 
-      // a read and a write of one split burst in one cycle, from either port
+      // read against write
       for (int variant = 0; variant < 4; variant++) begin
         prime_priority(variant, spare);
         read_meets_write(base + 64'h1AC0 + 64'(variant * 64'h200), variant % 2, $sformatf("collide, read meets write %0d", variant));
         wait_quiet(3000, "collide, read meets write");
       end
 
-      // M2: reads at the R1 offsets into banks 0 and 1 filled to 16 entries and then to 12
+      // M2 with 16 and 12 free entries
       for (int spare_entries = 16; spare_entries >= 12; spare_entries -= 4) begin
         u_scoreboard.clear_command_log();
         hold_rready(0, 1'b1);
@@ -1340,7 +1341,7 @@ module julgoldite_ilc_tb;
         wait_quiet(5000, $sformatf("collide M2, %0d free entries", spare_entries));
       end
 
-      // R2: one bank filled to its last fragment, both ports asking for it in one cycle
+      // R2 last fragment of a bank
       u_scoreboard.clear_command_log();
       hold_rready(0, 1'b1);
       hold_rready(1, 1'b1);
@@ -1360,7 +1361,7 @@ module julgoldite_ilc_tb;
       hold_rready(1, 1'b0);
       wait_quiet(5000, "collide R2");
 
-      // R20: a stream of short and long reads on port 0 against one eight-beat read of port 1, one channel
+      // R20 short reads against a long one
       for (int trial = 0; trial < 3; trial++) begin
         int long_tag;
         real issued_at;
@@ -1395,7 +1396,7 @@ module julgoldite_ilc_tb;
         join
         wait_quiet(5000, "collide R20");
 
-        // at most one later read of the other port goes ahead of it on its channel
+        // passing reads
         position = position_in_log(3, long_tag);
         passed = 0;
         for (int i = 0; i < position; i++) begin
@@ -1409,7 +1410,7 @@ module julgoldite_ilc_tb;
       end
       traffic_stop = 1'b0;
 
-      // R17: a write whose data wait for a read on the same channel, with a second write queued there
+      // R17 write waiting for a read
       for (int variant = 0; variant < 2; variant++) begin
         longint unsigned destination;
         longint unsigned source;
@@ -1436,7 +1437,7 @@ module julgoldite_ilc_tb;
         wait_quiet(3000, "collide R17");
       end
 
-      // per-ID order with one slow channel: reads and writes of one ID come back in order
+      // per-ID order, one slow channel
       channel_extra_latency(0, 300);
       u_channel0.write_ready_percent = 15;
       for (int round = 0; round < 4; round++) begin
@@ -1454,7 +1455,7 @@ module julgoldite_ilc_tb;
       check_channel_image("collide");
     endtask
 
-    // migration through the station's registers
+    // migration control
     task read_migration(output int state, output int region, output int reason);
       logic [31:0] value;
       ring_read_value(REG_MIG_STATUS, value);
@@ -1540,7 +1541,7 @@ module julgoldite_ilc_tb;
       fail($sformatf("%s: MIG_STATUS state %0d after %0.0f ns, expected %0d", what, state, limit_ns, wanted));
     endtask
 
-    // the migration ends in DONE or FAILED; the bench then takes the new layout of the pages copied
+    // migration end
     task finish_migration(input int expected_state, input int expected_pointer, input real limit_ns,
                                     input string what);
       real start;
@@ -1579,7 +1580,7 @@ module julgoldite_ilc_tb;
                $realtime - start);
     endtask
 
-    // data over a whole region: write every other chunk, and read everything back
+    // region fill and sweep
     task fill_region(input int r);
       for (int chunk = 0; chunk < 16 * region_pages[r]; chunk += 2) begin
         longint unsigned addr;
@@ -1591,7 +1592,7 @@ module julgoldite_ilc_tb;
       end
     endtask
 
-    // four-beat reads, so that no sweep read looks like a copy command
+    // four-beat reads never look like a copy command
     task sweep_region(input int r);
       for (int half = 0; half < 32 * region_pages[r]; half++) begin
         longint unsigned addr;
@@ -1615,7 +1616,7 @@ module julgoldite_ilc_tb;
       end
     endtask
 
-    // a DMA master on port 0: AW first, then the source read, then W with the read data
+    // DMA master on port 0
     task dma_copy(input longint unsigned source, input longint unsigned destination, input bit wait_grant,
                             input string what);
       logic [7:0][255:0] forwarded;
@@ -1646,7 +1647,7 @@ module julgoldite_ilc_tb;
       return (longint'(region_base[r] + 28'(page)) << 12) + 64'(256 * chunk);
     endfunction
 
-    // first chunk of a region in the given layout that lands on a channel of the mask
+    // chunk on given channels
     function longint unsigned address_on_channels(input int r, input logic [3:0] mask, input int skip);
       for (int chunk = skip; chunk < 16 * region_pages[r]; chunk++) begin
         int channel;
@@ -1676,7 +1677,7 @@ module julgoldite_ilc_tb;
       wait_quiet(10000, "migrate, sweep before");
       check_region_image(0, "migrate, region 0 before");
 
-      // M4: the start lands between the DMA write's grant and its read data; requests just before the start
+      // M4 start between grant and data
       masters_pressure(90, 90, 95);
       traffic_pause[0] = 1'b1;
       traffic_background();
@@ -1693,23 +1694,23 @@ module julgoldite_ilc_tb;
         end
       join
 
-      // refusals while the copy runs, and no register of the region may change
+      // refusals while running
       start_migration(1, 0, 4'b0001, allocate_channel_pages(3, 4'b0001), 1, "migrate, busy");
       ring_write_expect(region_register(0, 0), 32'h0500100, ANSWER_ERROR, "write to the migrating region's base");
       ring_write_expect(region_register(0, 2), 32'h0, ANSWER_ERROR, "write to the migrating region's layout");
       ring_read_expect(region_register(0, 0), 32'h0500000, "base of the migrating region");
 
-      // M5: a store-and-forward DMA whose source is the page under copy and whose target shares its channels
+      // M5 DMA from the page under copy
       wait_state(MIG_COPY, 20000.0, "migrate, COPY");
       wait_port_drained(0, 20000);
       read_pointer(pointer);
       dma_copy(chunk_address(0, pointer, 12), address_on_channels(1, 4'b1100, 8), 1'b0, "migrate M5 DMA");
       traffic_pause[0] = 1'b0;
 
-      // during: a sweep over pages below, at and above the pointer
+      // sweep during the copy
       sweep_region(0);
 
-      // pages below the pointer, and the last page held to the end, map only to the new layout
+      // copied and held pages
       wait_pointer(region_pages[0] - 1, 30000.0, "migrate, last page");
       read_pointer(pointer);
       for (int page = 0; page < pointer; page++) u_scoreboard.require_new_layout(issue_read(1, 3, chunk_address(0, page, 5), 6));
@@ -1727,7 +1728,7 @@ module julgoldite_ilc_tb;
       wait_quiet(10000, "migrate, sweep after");
       check_region_image(0, "migrate, region 0 in its new layout");
 
-      // refusals outside a running migration, in the order of their precedence
+      // refusals when idle
       start_migration(7, 0, 4'b0001, allocate_channel_pages(3, 4'b0001), 2, "migrate, disabled region");
       start_migration(1, 5, 4'b0001, allocate_channel_pages(3, 4'b0001), 3, "migrate, granule 5");
       start_migration(1, 0, 4'b0111, allocate_channel_pages(3, 4'b0111), 3, "migrate, three channels");
@@ -1735,7 +1736,7 @@ module julgoldite_ilc_tb;
       ring_write_expect(REG_MIG_COMMAND, 32'h0, ANSWER_OK, "MIG_COMMAND without the start bit");
       ring_read_expect(REG_MIG_COMMAND, 32'h0, "MIG_COMMAND");
 
-      // R4: RREADY low on both ports through a whole migration
+      // R4 with RREADY low
       for (int i = 0; i < 12; i++) begin
         tags.push_back(issue_read(i % 2, 100 + i % 4, chunk_address(1, i % 3, i), 6));
         tags.push_back(issue_read(i % 2, 104 + i % 4, chunk_address(2, i % 2, i), 6));
@@ -1753,7 +1754,7 @@ module julgoldite_ilc_tb;
       check_region_image(1, "migrate R4, region 1 in its new layout");
     endtask
 
-    // copy read errors, and each reset during the copy
+    // migrate_fault run
     function void arm_copy_error(input int r, input int page, input int chunk, input int count);
       int channel;
       longint unsigned line;
@@ -1789,13 +1790,13 @@ module julgoldite_ilc_tb;
       fill_region(1);
       wait_quiet(10000, "migrate_fault, fill");
 
-      // one failed copy read: read again, and the migration finishes
+      // one failed copy read
       arm_copy_error(0, 1, 5, 1);
       start_migration(0, 0, 4'b0100, allocate_channel_pages(2, 4'b0100), 0, "migrate_fault, one error");
       finish_migration(MIG_DONE, 2, 20000.0, "migrate_fault, one error");
       check_region_image(0, "migrate_fault, one error");
 
-      // two failed reads of one chunk: FAILED at that page
+      // two failed copy reads
       arm_copy_error(1, 1, 3, 2);
       start_migration(1, 0, 4'b1100, allocate_channel_pages(3, 4'b1100), 0, "migrate_fault, two errors");
       finish_migration(MIG_FAILED, 1, 20000.0, "migrate_fault, two errors");
@@ -1814,7 +1815,7 @@ module julgoldite_ilc_tb;
       ring_write_expect(region_register(1, 1), 32'h0600020, ANSWER_ERROR, "write to a FAILED region");
       start_migration(0, 0, 4'b0001, allocate_channel_pages(2, 4'b0001), 1, "migrate_fault, start for another region in FAILED");
 
-      // a start for the failed region resumes at its pointer with its first target
+      // resume
       ring_write_expect(REG_MIG_REGION, 32'h1, ANSWER_OK, "MIG_REGION");
       ring_write_expect(REG_MIG_LAYOUT, 32'h0204, ANSWER_OK, "MIG_LAYOUT");
       u_scoreboard.begin_migration(1, layout_word(migration_granule, migration_mask, migration_channel_base));
@@ -1838,7 +1839,7 @@ module julgoldite_ilc_tb;
       wait_quiet(10000, "migrate_fault, memory reset sweep");
       check_region_image(0, "migrate_fault, memory reset");
 
-      // R9: fabric reset during COPY; the unit takes its state back from the station
+      // R9 fabric reset during COPY
       traffic_background();
       start_migration(1, 2, 4'b1111, allocate_channel_pages(3, 4'b1111), 0, "migrate_fault, fabric reset");
       wait_pointer(1, 20000.0, "migrate_fault, fabric reset");
@@ -1858,7 +1859,7 @@ module julgoldite_ilc_tb;
       wait_quiet(10000, "migrate_fault, fabric reset sweep");
       check_region_image(1, "migrate_fault, fabric reset");
 
-      // M6: a write acknowledged in the new layout right after its page was recorded, then a fabric reset
+      // M6 write after a recorded page
       start_migration(0, 0, 4'b1000, allocate_channel_pages(2, 4'b1000), 0, "migrate_fault, M6");
       wait_pointer(1, 20000.0, "migrate_fault, M6");
       tags.delete();
@@ -1873,7 +1874,7 @@ module julgoldite_ilc_tb;
       wait_quiet(10000, "migrate_fault, M6 sweep");
       check_region_image(0, "migrate_fault, M6");
 
-      // ring reset during COPY: the station takes its state back from the unit
+      // ring reset during COPY
       traffic_background();
       start_migration(1, 0, 4'b0101, allocate_channel_pages(3, 4'b0101), 0, "migrate_fault, ring reset");
       wait_pointer(1, 20000.0, "migrate_fault, ring reset");
@@ -1897,7 +1898,7 @@ module julgoldite_ilc_tb;
       wait_quiet(20000, "migrate_fault, ring reset");
       check_region_image(1, "migrate_fault, ring reset");
 
-      // R18: copy data of a page held in a stalled channel, acknowledged writes behind them, then a fabric reset
+      // R18 stalled channel
       start_migration(0, 1, 4'b0110, allocate_channel_pages(2, 4'b0110), 0, "migrate_fault, R18");
       wait_state(MIG_COPY, 20000.0, "migrate_fault, R18");
       stalled = 1;
@@ -1926,7 +1927,7 @@ module julgoldite_ilc_tb;
       check_region_image(1, "migrate_fault, R18 region 1");
     endtask
 
-    // resets in mid-traffic, and the first access that each reset allows
+    // reset runs
     function void channel_write_ready(input int channel, input int percent);
       case (channel)
         0: u_channel0.write_ready_percent = percent;
@@ -1947,7 +1948,7 @@ module julgoldite_ilc_tb;
       end
     endfunction
 
-    // transfers offered from the first cycle the ports allow after a reset: a read and a write on each port
+    // first access after a reset
     task first_access(input int r, input string what);
       int tags [$];
       int waited;
@@ -1976,7 +1977,7 @@ module julgoldite_ilc_tb;
       add_region(1, 28'h0700010, 2, 3, 4'b0100);
       traffic_regions = '{0, 1};
 
-      // R7: the reset after 6 of the 16 channel beats of a cut-through write on channel 1
+      // R7 after 6 of 16 beats
       addr = chunk_address(0, 1, 1);
       random_payload(7, data, strobes);
       tag = expect_write_only(0, 1, addr, 7, 5, BURST_INCR, data, strobes);
@@ -1997,7 +1998,7 @@ module julgoldite_ilc_tb;
       end
       wait_quiet(3000, "reset_fabric R7, padding");
 
-      // later writes to channel 1 land in step
+      // later writes to channel 1
       for (int i = 0; i < 8; i++) void'(write_random(i % 2, i, chunk_address(0, i % 4, 1 + 4 * (i / 4)), 7));
       wait_quiet(5000, "reset_fabric R7, writes after");
       for (int i = 0; i < 8; i++) void'(issue_read(1 - i % 2, i, chunk_address(0, i % 4, 1 + 4 * (i / 4)), 7));
@@ -2018,7 +2019,7 @@ module julgoldite_ilc_tb;
         check_channel_image($sformatf("reset_fabric, mid-traffic %0d", trial));
       end
 
-      // an access in the first cycle after the ports are ready again
+      // first access
       channels_pressure(100, 100, 0, 64);
       masters_pressure(100, 100, 100);
       reset_pulse(1'b1, 1'b0, 1'b0, 40.0);
@@ -2033,7 +2034,7 @@ module julgoldite_ilc_tb;
       add_region(1, 28'h0710010, 3, 1, 4'b0110);
       traffic_regions = '{0, 1};
 
-      // R8: every transfer in flight is answered in full, with SLVERR where owed
+      // R8 in mid-traffic
       masters_pressure(100, 100, 100);
       channels_pressure(90, 90, 5, 16);
       for (int trial = 0; trial < 3; trial++) begin
@@ -2049,7 +2050,7 @@ module julgoldite_ilc_tb;
         check_channel_image($sformatf("reset_memory, mid-traffic %0d", trial));
       end
 
-      // transfers waiting through the reset are taken in the first cycle allowed and answered normally
+      // first access
       channels_pressure(100, 100, 0, 64);
       fork
         reset_pulse(1'b0, 1'b1, 1'b0, 60.0);
@@ -2061,7 +2062,7 @@ module julgoldite_ilc_tb;
       check_channel_image("reset_memory");
     endtask
 
-    // ring traffic of every kind until stopped; answers lost to a ring reset are allowed
+    // ring traffic
     bit ring_busy = 1'b0;
 
     task ring_activity();
@@ -2112,7 +2113,7 @@ module julgoldite_ilc_tb;
             reset_pulse(1'b0, 1'b0, 1'b1, 50.0 + real'(random_below(30)));
             ring_busy = 1'b0;
 
-            // the first slots after the reset: this station's STATUS and a packet for another station
+            // first slots after the reset
             tags.delete();
             for (int i = 0; i < 8; i++) begin
               tags.push_back(u_ring.queue_packet(KIND_READ, STATION, REG_STATUS, 32'h0));
@@ -2140,7 +2141,7 @@ module julgoldite_ilc_tb;
       end
     endtask
 
-    // the minimum reset length, alone and together, from random states and across every cycle of a crossing
+    // reset_min run
     task restore_regions_after(input bit fabric, input bit ring);
       if (fabric && ring) begin
         forget_registers();
@@ -2168,7 +2169,7 @@ module julgoldite_ilc_tb;
       masters_pressure(90, 90, 90);
       channels_pressure(85, 85, 5, 12);
 
-      // each reset alone and all together, from traffic of a random seed
+      // random start states
       for (int kind = 0; kind < 4; kind++) begin
         for (int trial = 0; trial < 2; trial++) begin
           bit fabric;
@@ -2192,7 +2193,7 @@ module julgoldite_ilc_tb;
         end
       end
 
-      // swept across the request path: AW handshake to the channel command, each fclk cycle
+      // request path sweep
       channels_pressure(100, 100, 0, 64);
       masters_pressure(100, 100, 100);
       for (int kind = 0; kind < 3; kind++) begin
@@ -2210,7 +2211,7 @@ module julgoldite_ilc_tb;
         end
       end
 
-      // swept across the return path: last channel beat in to last R beat out
+      // return path sweep
       for (int kind = 0; kind < 3; kind++) begin
         for (int delay = 0; delay < 12; delay += (kind == 2 ? 4 : 1)) begin
           bit fabric;
@@ -2228,7 +2229,7 @@ module julgoldite_ilc_tb;
       check_channel_image("reset_min");
     endtask
 
-    // sustained workload: one port at a time, eight-beat bursts over four channels and a 256 B granule
+    // workload run
     bit streaming = 1'b0;
     int read_cursor = 0;
     int write_cursor = 0;
@@ -2243,7 +2244,7 @@ module julgoldite_ilc_tb;
       return port == 0 ? u_port0.write_queue.size() : u_port1.write_queue.size();
     endfunction
 
-    // reads use the lower half of the region and writes the upper half
+    // feeders, reads low and writes high
     task feed_reads(input int port, input int pattern);
       int half_chunks;
       half_chunks = 8 * region_pages[workload_region];
@@ -2343,12 +2344,12 @@ module julgoldite_ilc_tb;
       $display("FIGURE read_beats_per_cycle_with_writes %0.3f", rate);
       $display("FIGURE write_beats_per_cycle_with_reads %0.3f", other);
 
-      // the master keeps at most 12 reads in flight, as a tracker of 12 entries would
+      // The master keeps 12 reads in flight, standing in for a tracker of 12 entries.
       measure(0, 1'b1, 1'b0, PATTERN_SEQUENTIAL, 12, "workload, 12 reads outstanding", rate, unused);
       $display("FIGURE read_beats_per_cycle_12_outstanding %0.3f", rate);
     endtask
 
-    // latencies of one transfer at a time in an idle block
+    // latency run
     task test_latency();
       real trip_max;
       real trip_min;
@@ -2382,7 +2383,7 @@ module julgoldite_ilc_tb;
       $display("FIGURE request_latency_cycles %0.2f", u_scoreboard.request_latency_max);
       $display("FIGURE return_latency_cycles %0.2f", u_scoreboard.return_latency_max);
 
-      // round trip of an eight-beat read, which sets the channel model's latency
+      // eight-beat round trip
       u_scoreboard.record_round_trip = 1'b1;
       for (int sample = 0; sample < 16; sample++) begin
         void'(issue_read(sample % 2, sample, chunk_address(0, sample % 4, sample), 7));
@@ -2396,7 +2397,7 @@ module julgoldite_ilc_tb;
       $display("FIGURE read_round_trip_cycles %0.1f", u_scoreboard.round_trip_max);
     endtask
 
-    // the station's register map, error responses and pass-through timing
+    // ring run
     task test_ring();
       int tags [$];
       int kind;
@@ -2416,7 +2417,7 @@ module julgoldite_ilc_tb;
       ring_read_expect(REG_MIG_CHANNEL_BASE, 32'h0, "MIG_CHANNEL_BASE after reset");
       check_all_registers("region registers after reset");
 
-      // every field bit, and unused bits read 0
+      // field widths
       for (int r = 0; r < 8; r++) begin
         ring_write_expect(region_register(r, 0), 32'hFFFFFFFF, ANSWER_OK, "region base");
         ring_read_expect(region_register(r, 0), 32'h0FFFFFFF, "region base, all ones");
@@ -2441,7 +2442,7 @@ module julgoldite_ilc_tb;
       ring_read_expect(10'h104, 32'h00012345, "region 0 limit");
       ring_write_expect(10'h104, 32'h0, ANSWER_OK, "region 0 limit");
 
-      // layouts with the enable bit need a legal granule and mask
+      // layout legality
       ring_write_expect(region_register(4, 0), 32'h0900000, ANSWER_OK, "region 4 base");
       ring_write_expect(region_register(4, 1), 32'h0900001, ANSWER_OK, "region 4 limit");
       ring_write_expect(region_register(4, 2), 32'h0F51, ANSWER_ERROR, "layout with granule 5");
@@ -2451,7 +2452,7 @@ module julgoldite_ilc_tb;
       ring_write_expect(region_register(4, 2), 32'h0A41, ANSWER_OK, "layout with granule 4 and two channels");
       ring_read_expect(region_register(4, 2), 32'h0A41, "legal layout");
 
-      // a region change is visible in STATUS.sync_busy in the next slot, and falls within 1 us
+      // sync_busy
       tags.push_back(u_ring.queue_packet(KIND_WRITE, STATION, region_register(4, 3), 32'h00123));
       tags.push_back(u_ring.queue_packet(KIND_READ, STATION, REG_STATUS, 32'h0));
       u_ring.wait_answer(tags[0], kind, data);
@@ -2464,7 +2465,7 @@ module julgoldite_ilc_tb;
       ring_write_expect(region_register(4, 3), 32'h0, ANSWER_OK, "region 4 channel base");
       wait_status_clear(1000.0, "ring, sync_busy");
 
-      // read-only registers refuse writes and keep their value
+      // read-only registers
       ring_write_expect(REG_ID, 32'h0, ANSWER_ERROR, "write to ID");
       ring_write_expect(REG_STATUS, 32'h3, ANSWER_ERROR, "write to STATUS");
       ring_write_expect(REG_MIG_STATUS, 32'h3, ANSWER_ERROR, "write to MIG_STATUS");
@@ -2483,7 +2484,7 @@ module julgoldite_ilc_tb;
         ring_write_expect(unknown[i], 32'hFFFF, ANSWER_ERROR, "write to an unknown address");
       end
 
-      // pass-through: other stations, responses of any station, empty slots, back to back with own requests
+      // pass-through
       tags.delete();
       own = 0;
       passed = 0;
@@ -2514,7 +2515,7 @@ module julgoldite_ilc_tb;
       end
       $display("ring: %0d own requests among %0d passing packets", own, passed);
 
-      // STATUS and MIG fields over a small migration, and the refusal reason cleared by the next start
+      // migration fields
       add_region(2, 28'h0820000, 1, 0, 4'b1111);
       start_migration(6, 0, 4'b0001, allocate_channel_pages(1, 4'b0001), 2, "ring, disabled region");
       start_migration(2, 1, 4'b0011, allocate_channel_pages(1, 4'b0011), 0, "ring, migration");
