@@ -24,7 +24,7 @@ step() {
 }
 
 # specification lock, design description and testbench
-step signoff-function signoff run signoff/julgoldite_ilc.toml --only lock,design,bench,mutants --out build/ci/signoff-function
+step signoff-function signoff run signoff/julgoldite_ilc.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff-function
 
 # reference model
 step reference-model python3 -m pytest -q model
@@ -36,7 +36,7 @@ step occ-check python3 checks/occ_check.py
 step flow make ci-flow
 step equivalence make equivalence
 step floorplan-check make floorplan-check
-step signoff-early signoff run signoff/julgoldite_ilc.toml --early build/flow/global.def --out build/ci/signoff-early
+step signoff-early signoff run signoff/julgoldite_ilc.toml --early build/flow/global.def -j 8 --out build/ci/signoff-early
 
 echo
 [ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"
