@@ -598,6 +598,17 @@ At 56% utilization the core needs 27,230 um\ :sup:`2`, and a 2:1 rectangle of th
 count comes to about 55,000 instances against the 50,000 first expected. The first synthesis decides both, and the
 floorplan script derives the core again from the synthesized netlist.
 
+The first synthesis of the whole design (commit 7689004, ``runs/placement.rst``) gave 115,706 cells, 37,375
+registers and 21,863 um\ :sup:`2` with the SRAMs, so the core at 56% came out at 309 by 155 um and placement holds
+about 149,000 instances with taps and repair buffers. The estimate above missed in two places. The registers grew
+by the eight-beat channel write FIFOs (four beats gave 0.85 write beats per cycle), the merge's read-ahead queues
+that keep the return latency within 11 cycles, and the pipelining of the request side for the fabric clock. The
+logic grew far more, to about 78,000 cells. Each channel's write mover selects 144 bits out of both ports' 16-beat
+buffers and each merge lane selects among its tracker entries, which accounts for part of it; a count by unit has not
+been made, because synthesis runs flat. The
+design is not cut down to the planned count. ``OUTSTANDING_READS`` stays at 16, because 12 gives only 0.81 read
+beats per cycle.
+
 The hold buffers come from the SRAM model, which has typical timing only and asks for 50 ps of hold on each
 input. Each macro has 144 inputs besides its clocks, and the eight macros need about 1,150 delay cells. These
 figures, the read time above and the 3 mW per macro all rest on the typical-only model and are estimates.
@@ -624,7 +635,8 @@ The clock pins sit at the middle of the west edge. The farthest ``fclk`` sink is
 repeated clock wire at SS costs 0.4 to 0.8 ps per um, which is 116 to 232 ps of wire. With about 175 ps for the
 OCC's gate and mux and the buffer levels, insertion comes to 290 to 410 ps against the limit of 350 ps. The
 limit is a real risk. The trees use strong buffers on M6 and M7 with a non-default rule, and the first tree run
-reports insertion and skew per clock before the rest of the flow is tuned.
+reports insertion and skew per clock before the rest of the flow is tuned. On the measured core of 309 by 155 um the
+farthest sink lies about 390 um from the clock pins, which makes the risk larger.
 
 Power grid
 ----------
