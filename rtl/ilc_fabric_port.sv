@@ -389,6 +389,7 @@ module ilc_fabric_port
   end
 
   // write responses
+  // The tracker's id and response flops have no reset, so idle cycles load zeros and bid/bresp are never unknown.
   ilc_skid_buffer #(
     .WIDTH(10)
   ) u_b_skid (
@@ -396,7 +397,7 @@ module ilc_fabric_port
     .rst_n(rst_n),
     .in_valid(response_valid),
     .in_ready(response_ready),
-    .in_data({response_id, response_resp}),
+    .in_data(response_valid ? {response_id, response_resp} : 10'd0),
     .out_valid(bvalid),
     .out_ready(bready),
     .out_data({bid, bresp})
