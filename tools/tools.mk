@@ -14,3 +14,6 @@ EQUIVALENCE = bash tools/equivalence.sh
 
 # sign-off checks
 SIGNOFF = signoff run
+
+# four-state simulation for the own checks: they fill in the file list, the top module and plusargs
+FOUR_STATE_SIMULATION = poppy sim --threads 4 -nospecify -f {files} --top {top} {plusargs}
