@@ -71,3 +71,5 @@ floorplan-check: $(FLOW)/global.odb
 
 equivalence: $(FLOW)/global.odb
 	$(EQUIVALENCE) $(FLOW)/global.v $(RTL)
+
+include checks/checks.mk
