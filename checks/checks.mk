@@ -1,9 +1,14 @@
-# Own checks in four-state simulation: a shift through every scan chain
+# Own checks in four-state simulation: outputs known after reset, and a shift through every scan chain
 
 SCAN_NETLIST ?= $(FLOW)/global.v
 SCAN_CHAINS ?= $(FLOW)/scan_chains.txt
+FOUR_STATE_NETLIST ?=
 
-.PHONY: scan-flush
+.PHONY: four-state scan-flush
+
+four-state:
+	python3 checks/four_state_check.py --simulator '$(FOUR_STATE_SIMULATION)' \
+	  $(if $(FOUR_STATE_NETLIST),--netlist $(FOUR_STATE_NETLIST))
 
 scan-flush:
 	python3 checks/scan_flush.py --simulator '$(FOUR_STATE_SIMULATION)' --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
