@@ -29,12 +29,14 @@ step signoff-function signoff run signoff/julgoldite_ilc.toml --only lock,design
 # reference model
 step reference-model python3 -m pytest -q model
 
-# OCC pulses on the RTL
+# OCC pulses and known control outputs after reset, on the RTL
 step occ-check python3 checks/occ_check.py
+step four-state make four-state
 
 # synthesis through global placement, equivalence, floorplan targets
 step flow make ci-flow
 step equivalence make equivalence
+step scan-flush make scan-flush
 step floorplan-check make floorplan-check
 step signoff-early signoff run signoff/julgoldite_ilc.toml --early build/flow/global.def -j 8 --out build/ci/signoff-early
 
