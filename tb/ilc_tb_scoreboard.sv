@@ -189,6 +189,7 @@ module ilc_tb_scoreboard #(
     logic handshaked;
     logic acknowledged;
     logic dropped;
+    logic [63:0] beats_end;
   } write_record_t;
 
   // region descriptors
@@ -257,6 +258,7 @@ module ilc_tb_scoreboard #(
   real fclk_period = 0.8889;
   longint unsigned read_beats_seen [0:1];
   longint unsigned write_beats_seen [0:1];
+  longint unsigned write_beats_owed [0:1];
   longint unsigned reads_completed = 0;
   longint unsigned writes_completed = 0;
   longint unsigned reads_with_error = 0;
@@ -814,6 +816,8 @@ module ilc_tb_scoreboard #(
     record.id = 8'(id);
     record.error_resp = classify(addr, len, size, burst);
     record.first_beat = addr >> 5;
+    write_beats_owed[port] += longint'(len + 1);
+    record.beats_end = write_beats_owed[port];
     if (record.error_resp == OKAY) begin
       record.span = 4'(len + 1);
       for (int b = 0; b <= len; b++) begin
@@ -936,6 +940,7 @@ module ilc_tb_scoreboard #(
       end
       write_order[port].delete();
       write_waiting[port].delete();
+      write_beats_owed[port] = write_beats_seen[port];
     end
   endfunction
 
@@ -1441,6 +1446,11 @@ module ilc_tb_scoreboard #(
     tag = write_order[port].pop_front();
     record = writes[tag];
     if (8'(id) != record.id) fail($sformatf("port %0d: B id %0d, expected id %0d (AW order)", port, id, record.id));
+    // B only after the last W beat
+    if (write_beats_seen[port] < record.beats_end) begin
+      fail($sformatf("port %0d id %0d: B after %0d W beats, before the write's last beat %0d", port, id,
+                     write_beats_seen[port], record.beats_end));
+    end
     if (record.error_resp != OKAY) begin
       error_writes_answered++;
       if (resp != record.error_resp) fail($sformatf("port %0d id %0d: B resp %0d, expected %0d", port, id, resp, record.error_resp));
@@ -1527,6 +1537,7 @@ module ilc_tb_scoreboard #(
     for (int p = 0; p < 2; p++) begin
       read_beats_seen[p] = 0;
       write_beats_seen[p] = 0;
+      write_beats_owed[p] = 0;
       r_waiting[p] = 1'b0;
       b_waiting[p] = 1'b0;
     end

@@ -374,6 +374,11 @@ module julgoldite_ilc_tb;
       else u_port1.hold_rready = hold;
     endfunction
 
+    function void hold_bready(input int port, input bit hold);
+      if (port == 0) u_port0.hold_bready = hold;
+      else u_port1.hold_bready = hold;
+    endfunction
+
     function bit master_idle(input int port);
       return port == 0 ? u_port0.idle() : u_port1.idle();
     endfunction
@@ -1029,6 +1034,9 @@ module julgoldite_ilc_tb;
       longint unsigned line;
       longint unsigned error_addr [0:1];
       int tag;
+      int planned;
+      logic [7:0][255:0] data;
+      logic [7:0][31:0] strobes;
       run_limit = 100000.0;
       add_region(0, 28'h0200000, 3, 1, 4'b1111);
       add_region(1, 28'h0200100, 2, 2, 4'b0100);
@@ -1060,6 +1068,27 @@ module julgoldite_ilc_tb;
         tag = issue_read(e, 3, error_addr[e] & ~64'hFF, 3);
       end
       wait_quiet(5000, "errors, directed reads");
+
+      // Long error writes carry port 1's running W beat number past 4096, so that the discard of the slow ones
+      // below works with the upper bits of the number set.
+      random_payload(7, data, strobes);
+      planned = int'(u_port1.beats_accepted);
+      while (planned < 4096) begin
+        tag = issue_write(1, 5, longint'(28'h0300000) << 12, 255, data, strobes);
+        planned += 256;
+        error_writes_issued++;
+      end
+      wait_quiet(20000, "errors, long error writes");
+
+      // W beats slower than the discard
+      u_port1.write_percent = 30;
+      for (int i = 0; i < 3; i++) begin
+        if (i == 1) tag = issue_write(1, 6, error_addr[0] & ~64'hFFF, 255, data, strobes);
+        else tag = issue_write(1, 6, (longint'(28'h0300000 + 28'(i)) << 12), 255, data, strobes);
+        error_writes_issued++;
+      end
+      wait_quiet(20000, "errors, long error writes with slow data");
+      u_port1.write_percent = 90;
 
       // response counts
       if (u_scoreboard.error_writes_answered != error_writes_issued || u_scoreboard.error_reads_answered != error_reads_issued) begin
@@ -1437,6 +1466,21 @@ module julgoldite_ilc_tb;
         wait_quiet(3000, "collide R17");
       end
 
+      // Write trackers full behind a held BREADY, with the next write waiting at the issue stage. Thirteen writes
+      // a round move the tracker's allocation pointer by five, so eight rounds fill it at every entry.
+      for (int round = 0; round < 8; round++) begin
+        hold_bready(0, 1'b1);
+        hold_bready(1, 1'b1);
+        for (int i = 0; i < 13; i++) begin
+          void'(write_random(0, 32 + i, spare + 64'(32 * i), 0));
+          void'(write_random(1, 32 + i, spare + 64'h1000 + 64'(32 * i), 0));
+        end
+        wait_fclk(150);
+        hold_bready(0, 1'b0);
+        hold_bready(1, 1'b0);
+        wait_quiet(3000, "collide, full write trackers");
+      end
+
       // per-ID order, one slow channel
       channel_extra_latency(0, 300);
       u_channel0.write_ready_percent = 15;
@@ -1752,6 +1796,16 @@ module julgoldite_ilc_tb;
       sweep_region(1);
       wait_quiet(10000, "migrate R4, sweep");
       check_region_image(1, "migrate R4, region 1 in its new layout");
+
+      // Channel 0 takes write data slowly, so its beats wait at the port, and channel 3 has sent its last copy
+      // beat of a page long before channel 0 while the page-done rule waits for both.
+      channel_write_ready(0, 5);
+      start_migration(2, 0, 4'b1001, allocate_channel_pages(region_pages[2], 4'b1001), 0, "migrate, slow channel 0");
+      finish_migration(MIG_DONE, region_pages[2], 30000.0, "migrate, slow channel 0");
+      channel_write_ready(0, 100);
+      sweep_region(2);
+      wait_quiet(10000, "migrate, slow channel 0 sweep");
+      check_region_image(2, "migrate, region 2 in its new layout");
     endtask
 
     // migrate_fault run
