@@ -184,6 +184,11 @@ step and their versions. All results go to ``build/``, which is not committed.
      - Equivalence of the last netlist of that flow with the RTL.
    * - ``make floorplan-check``
      - The placed design and the flow settings held against the floorplan and scan targets.
+   * - ``make four-state``
+     - Four-state simulation of the RTL (or of a netlist given as ``FOUR_STATE_NETLIST``) in which no control
+       output may be unknown after the resets.
+   * - ``make scan-flush``
+     - A pattern shifted through all 16 scan chains of the globally placed netlist (or ``SCAN_NETLIST``).
    * - ``make model``
      - The protocol models, with the expected verdict of each fixed and unfixed model.
    * - ``make test``
