@@ -2125,8 +2125,10 @@ module julgoldite_ilc_tb;
         int tag;
         int kind;
         logic [31:0] data;
-        case (random_below(4))
+        case (random_below(5))
           0: tag = u_ring.queue_packet(KIND_READ, STATION, 10'(region_register(random_below(8), random_below(4))), 32'h0);
+          // rewriting the disabled region 7 changes nothing, yet flushes both request pipelines
+          4: tag = u_ring.queue_packet(KIND_WRITE, STATION, 10'(region_register(7, random_below(4))), 32'h0);
           1: tag = u_ring.queue_packet(KIND_READ, STATION, REG_ID, 32'h0);
           2: tag = u_ring.queue_packet(2'(random_below(4)), 6'(2 + random_below(60)), 10'(random_below(1024)), 32'(random_next()));
           default: tag = u_ring.queue_packet(2'(2 + random_below(2)), STATION, 10'(random_below(1024)), 32'(random_next()));
@@ -2193,6 +2195,18 @@ module julgoldite_ilc_tb;
         wait_quiet(20000, $sformatf("reset_ring %0d", trial));
         check_channel_image($sformatf("reset_ring %0d", trial));
       end
+
+      // A ring reset while the unit is being restored after a fabric reset leaves the defaults.
+      reset_pulse(1'b1, 1'b0, 1'b0, 50.0);
+      #20;
+      reset_pulse(1'b0, 1'b0, 1'b1, 50.0);
+      repeat (4) @(posedge rclk);
+      wait_ports_ready(3000.0, "reset_ring, ring reset while the unit is restored");
+      wait_status_clear(3000.0, "reset_ring, ring reset while the unit is restored");
+      forget_registers();
+      check_all_registers("reset_ring, ring reset while the unit is restored");
+      ring_read_expect(REG_MIG_STATUS, 32'h0, "reset_ring, ring reset while the unit is restored");
+      first_access(0, "reset_ring, ring reset while the unit is restored");
     endtask
 
     // reset_min run
