@@ -9,6 +9,9 @@ LAYOUT = laypnr -exit
 # layout pictures from a DEF
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash
 
+# GDS of a routed DEF, merged with the kit's cell layouts
+GDS_MERGE = klayout -zz -r flow/gds_merge.py
+
 # equivalence of the last netlist with the RTL: reference, netlist copy and job file
 EQUIVALENCE = bash tools/equivalence.sh
 
