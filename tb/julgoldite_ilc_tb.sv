@@ -2196,17 +2196,32 @@ module julgoldite_ilc_tb;
         check_channel_image($sformatf("reset_ring %0d", trial));
       end
 
-      // A ring reset while the unit is being restored after a fabric reset leaves the defaults.
-      reset_pulse(1'b1, 1'b0, 1'b0, 50.0);
-      #20;
-      reset_pulse(1'b0, 1'b0, 1'b1, 50.0);
-      repeat (4) @(posedge rclk);
-      wait_ports_ready(3000.0, "reset_ring, ring reset while the unit is restored");
-      wait_status_clear(3000.0, "reset_ring, ring reset while the unit is restored");
-      forget_registers();
-      check_all_registers("reset_ring, ring reset while the unit is restored");
-      ring_read_expect(REG_MIG_STATUS, 32'h0, "reset_ring, ring reset while the unit is restored");
-      first_access(0, "reset_ring, ring reset while the unit is restored");
+      // A reset of one side while the other side is being restored leaves the defaults, in either order.
+      for (int order = 0; order < 2; order++) begin
+        int errors_before;
+        string what;
+        what = order == 0 ? "reset_ring, ring reset while the unit is restored"
+                          : "reset_ring, fabric reset while the station is restored";
+        reset_pulse(order == 0, 1'b0, order == 1, 50.0);
+        #(20.0 + 40.0 * order);
+        reset_pulse(order == 1, 1'b0, order == 0, 50.0);
+        repeat (4) @(posedge rclk);
+        wait_ports_ready(3000.0, what);
+        wait_status_clear(3000.0, what);
+        forget_registers();
+        errors_before = total_errors();
+        check_all_registers(what);
+        ring_read_expect(REG_MIG_STATUS, 32'h0, what);
+
+        // traffic is judged against the defaults, so it follows only when the registers show them
+        if (total_errors() == errors_before) first_access(0, what);
+        else $display("%s: registers are not the defaults, so no traffic follows", what);
+        if (order == 0) begin
+          add_region(0, 28'h0720000, 4, 0, 4'b1111);
+          add_region(1, 28'h0720010, 3, 1, 4'b1001);
+          add_region(5, 28'h0720020, 2, 4, 4'b0010);
+        end
+      end
     endtask
 
     // reset_min run
