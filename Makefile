@@ -12,12 +12,18 @@ RTL ?= rtl/ilc_pkg.sv $(filter-out rtl/ilc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := $(sort $(wildcard constraints/*.sdc))
 MODES := func shift capture
 
-.PHONY: synth floorplan global place ci-flow equivalence floorplan-check FORCE
+.PHONY: synth floorplan global place cts clock-report global-route route gds ci-flow equivalence floorplan-check \
+  FORCE
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
 global: $(FLOW)/global.odb
 place: $(FLOW)/placed.odb $(FLOW)/placed.png
+cts: $(FLOW)/cts.odb
+clock-report: $(FLOW)/clock/report.txt
+global-route: $(FLOW)/global_route.odb
+route: $(FLOW)/final.def
+gds: $(FLOW)/final.gds
 
 # A stage runs again only when the content of its inputs changes: its stamp holds their hashes and is
 # rewritten only when these differ.
@@ -48,6 +54,39 @@ $(FLOW)/placed.stamp: $(FLOW)/global.odb $(SDC) flow/libraries.tcl flow/place.tc
   tools/tools.mk
 $(FLOW)/placed.odb: $(FLOW)/placed.stamp
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(FLOW)/place.log
+
+# clock trees, timing repair behind them and detailed placement
+$(FLOW)/cts.stamp: $(FLOW)/placed.odb $(SDC) flow/libraries.tcl flow/cts.tcl flow/scan_reorder.tcl \
+  flow/report_timing.tcl tools/tools.mk
+$(FLOW)/cts.odb: $(FLOW)/cts.stamp
+	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(FLOW)/cts.log
+
+# clock arrival at every sink, in the functional and capture modes at both corners, held to the limits
+CLOCK_STAGE ?= cts
+CLOCK_TABLES := $(foreach mode,func capture,$(foreach corner,ss ff,$(FLOW)/clock/latency_$(mode)_$(corner).tsv))
+$(FLOW)/clock.stamp: $(FLOW)/$(CLOCK_STAGE).odb $(SDC) flow/libraries.tcl flow/clock_latency.tcl tools/tools.mk
+$(FLOW)/clock/latency_%.tsv: $(FLOW)/clock.stamp
+	@mkdir -p $(@D)
+	STAGE=$(CLOCK_STAGE) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(LAYOUT) flow/clock_latency.tcl > $(FLOW)/clock/latency_$*.log 2>&1
+$(FLOW)/clock/report.txt: $(CLOCK_TABLES) checks/clock_tree_report.py
+	python3 checks/clock_tree_report.py $(FLOW)/clock | tee $@
+
+# global routing, which must close without overflow, and repair on its wires
+$(FLOW)/global_route.stamp: $(FLOW)/cts.odb $(SDC) flow/libraries.tcl flow/global_route.tcl flow/report_timing.tcl \
+  tools/tools.mk
+$(FLOW)/global_route.odb: $(FLOW)/global_route.stamp
+	$(LAYOUT) flow/global_route.tcl 2>&1 | tee $(FLOW)/global_route.log
+
+# detailed routing and fillers
+$(FLOW)/route.stamp: $(FLOW)/global_route.odb $(SDC) flow/libraries.tcl flow/detail_route.tcl tools/tools.mk
+$(FLOW)/final.def: $(FLOW)/route.stamp
+	$(LAYOUT) flow/detail_route.tcl 2>&1 | tee $(FLOW)/detail_route.log
+
+# GDS: the routed DEF merged with the kit's cell layouts
+$(FLOW)/gds.stamp: $(FLOW)/final.def flow/gds_merge.py tools/tools.mk
+$(FLOW)/final.gds: $(FLOW)/gds.stamp
+	$(GDS_MERGE) -rd def_file=$(FLOW)/final.def -rd gds_file=$@ 2>&1 | tee $(FLOW)/gds.log
 
 # pictures of the placed layout and its congestion
 $(FLOW)/picture.stamp: $(FLOW)/placed.odb flow/picture.tcl tools/tools.mk

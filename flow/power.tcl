@@ -6,8 +6,10 @@ global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
 # Rails join sparse M7 straps, which cross the M8 straps, which cross M9. M7 is needed because M8 runs
-# the same way as the rails. M8 straps repeat every 12 um for each net, so every SRAM (33.6 um tall) has
-# straps of both nets above it.
+# the same way as the rails, and the router's grid builder stops on rails that no crossing layer above them
+# holds. M8 straps repeat every 12 um for each net, so every SRAM (33.6 um tall) has straps of both nets
+# above it. The via stacks from the rails to M7 are held to two cuts across: at full strap width each stack
+# would close about fifteen tracks of M3 to M6 at every rail.
 define_pdn_grid -name core -voltage_domains Core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -15,7 +17,7 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 5.456 -pitch 12 -offse
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.4 -pitch 12 -offset 2
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 12 -offset 4
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -max_columns 2 -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

@@ -1,6 +1,9 @@
 # Timing at the slow corner, by clock and by unit
 
-set reports $::env(FLOW_DIR)
+if {![info exists reports]} {
+  set reports $::env(FLOW_DIR)
+}
+file mkdir $reports
 report_units > $reports/timing_units.rpt
 foreach clock {fclk mclk rclk tclk} {
   report_checks -path_group $clock -path_delay max -group_path_count 5 -format full_clock_expanded \

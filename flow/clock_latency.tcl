@@ -1,0 +1,50 @@
+# Clock arrival at every sink of the built trees, for one mode at one corner
+
+set corners [list $::env(CORNER)]
+source flow/libraries.tcl
+read_db $::env(FLOW_DIR)/$::env(STAGE).odb
+set mode $::env(MODE)
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# Sinks are the registers of each clock and the SRAM clock pins. Each line holds the early and the late
+# arrival of the rising edge, derates included. The clock's own port comes first, since the delay of the
+# driver outside the block is no part of the tree.
+set block [ord::get_db_block]
+set macro_pins {}
+set macro_names {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach name {rclk wclk} {
+      lappend macro_pins [get_pins "[$inst getName]/$name"]
+      lappend macro_names "[$inst getName]/$name"
+    }
+  }
+}
+
+file mkdir $::env(FLOW_DIR)/clock
+set table [open $::env(FLOW_DIR)/clock/latency_${mode}_$::env(CORNER).tsv w]
+puts $table "clock\tsink\tkind\tearly_ps\tlate_ps"
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set port [lindex [get_property $clock sources] 0]
+  puts $table [format "%s\t%s\tport\t%.2f\t%.2f" $name [get_full_name $port] \
+    [get_property $port arrival_min_rise] [get_property $port arrival_max_rise]]
+  foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
+    if {[get_full_name $pin] in $macro_names || $name ni [lmap found [get_property $pin clocks] {get_name $found}]} {
+      continue
+    }
+    puts $table [format "%s\t%s\tregister\t%.2f\t%.2f" $name [get_full_name $pin] \
+      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  }
+  foreach pin $macro_pins {
+    if {$name in [lmap found [get_property $pin clocks] {get_name $found}]} {
+      puts $table [format "%s\t%s\tmacro\t%.2f\t%.2f" $name [get_full_name $pin] \
+        [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+    }
+  }
+}
+close $table

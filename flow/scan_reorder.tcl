@@ -1,0 +1,144 @@
+# Scan chains in clock order: the registers of one leaf net of the tree stand together in their chain
+
+# A shift from a register to its neighbour on the same leaf net shares the whole clock path, so it keeps its
+# hold. Between two leaf nets the branches differ and the variation on them breaks hold in the fast corner, so
+# each chain is reordered to change leaf net as seldom as it can. Leaf groups keep the order in which the chain
+# met them first, so the chain still runs along its band.
+set block [ord::get_db_block]
+
+proc driven_net {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getNet]
+    }
+  }
+  return "NULL"
+}
+
+# The scan flop whose scan input the net reaches, directly or through buffers and pairs of inverters, which
+# repair may have put on the way, and the pin where the net enters that way.
+proc next_in_chain {net {inverted 0} {depth 0}} {
+  if {$net eq "NULL" || $depth > 8} {
+    return {}
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      continue
+    }
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$pin getMTerm] getName] eq "SI" && !$inverted} {
+      return [list $inst $pin]
+    }
+    if {[regexp {^(BUF|HB|INV)} $master -> kind]} {
+      set found [next_in_chain [driven_net $inst] [expr {$kind eq "INV" ? !$inverted : $inverted}] \
+        [expr {$depth + 1}]]
+      if {[llength $found]} {
+        return [list [lindex $found 0] $pin]
+      }
+    }
+  }
+  return {}
+}
+
+# A flop's output net, made where nothing read the flop.
+proc scan_output_net {inst} {
+  global block
+  set pin [$inst findITerm QN]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName].scan_out"]
+    $pin connect $net
+  }
+  return $net
+}
+
+set record [open $::env(FLOW_DIR)/scan_chains_cts.txt w]
+set changes 0
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+  # the chain as stitched, from its input port to its output port
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set members {}
+  while {[llength [set step [next_in_chain $net]]]} {
+    lappend members [lindex $step 0]
+    set net [scan_output_net [lindex $step 0]]
+  }
+  set entry [[[lindex $members 0] findITerm SI] getNet]
+
+  # The pin that takes the chain's last output towards its port: the port itself, or the input of the first
+  # buffer on the way.
+  set exit [$block findBTerm "scan_out\[$index\]"]
+  set old_last [scan_output_net [lindex $members end]]
+  while {[$exit getNet] ne $old_last} {
+    set driver ""
+    foreach pin [[$exit getNet] getITerms] {
+      if {[$pin isOutputSignal] && [regexp {^(BUF|HB|INV)} [[[$pin getInst] getMaster] getName]]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "scan_out\[$index\] is not reached from [[lindex $members end] getName] through buffers"
+    }
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal]} {
+        set exit $pin
+      }
+    }
+  }
+
+  # leaf groups in the order of their first register
+  set groups {}
+  foreach inst $members {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set order [concat {*}[dict values $groups]]
+
+  # A chain must not end on a synchronizer's first stage, whose output may feed only the second stage.
+  set last [expr {[llength $order] - 1}]
+  while {$last > 0 && [string match *first_stage* [[lindex $order $last] getName]]} {
+    incr last -1
+  }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+  # Stitch again: each scan input takes the output of the register before it, the first one the chain's input,
+  # and the way out follows the new last register.
+  for {set position 0} {$position < [llength $order]} {incr position} {
+    set pin [[lindex $order $position] findITerm SI]
+    set wanted [expr {$position ? [scan_output_net [lindex $order [expr {$position - 1}]]] : $entry}]
+    if {[$pin getNet] ne $wanted} {
+      $pin disconnect
+      $pin connect $wanted
+      incr changes
+    }
+  }
+  set new_last [scan_output_net [lindex $order end]]
+  if {$new_last ne $old_last} {
+    $exit disconnect
+    $exit connect $new_last
+  }
+  puts $record [format "chain %2d %5d flops in %4d leaf groups, %s to %s" $index [llength $order] \
+    [dict size $groups] [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+close $record
+
+# Buffers and inverters that the old links left without a load go, and so do nets left with nothing to drive.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [driven_net $inst]
+    if {$out eq "NULL" || ([llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0)} {
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL"} {
+        odb::dbNet_destroy $out
+      }
+      incr removed
+      set found 1
+    }
+  }
+}
+puts "scan reorder: $changes scan inputs moved, $removed idle buffers removed"
