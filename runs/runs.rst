@@ -10,7 +10,7 @@ Run                     Commit      Stage reached       fclk WNS  mclk WNS  TNS 
 ======================  ==========  ==================  ========  ========  =========  ======  ========  =====  =========
 `first placement`_      92ec9fa     detailed placement  -285 ps   +69 ps    -365 ns    -4.5 ps 0         --     21,053
 `pipelined requests`_   7689004     detailed placement  +18 ps    +49 ps    0          -0.1 ps 0         --     21,863
-`first tree`_           ebde221     clock tree          -76 ps    +9 ps     -1.2 ns    +5.8 ps --        --     21,863
+`first tree`_           ebde221     clock tree          -76 ps    +9 ps     -1.2 ns    +5.8 ps --        --     --    
 `trees tuned`_          f293171     detailed route      +1.9 ps   +42 ps    0          +3.6 ps 0         1,680  23,187
 ======================  ==========  ==================  ========  ========  =========  ======  ========  =====  =========
 
