@@ -296,6 +296,12 @@ module ilc_ring_station
   logic region_load;
 
   assign message_take = unit_request_sync && !unit_acknowledge && !write_accept;
+
+  // A unit that was reset while the station still waited for its dump asks for a restore: both sides lost their
+  // state, so the station drops the part of the dump it has and restores defaults.
+  logic defaults_load;
+
+  assign defaults_load = message_take && restoring && unit_message.kind == UNIT_RESTORE_REQUEST;
   assign region_load = message_take && (unit_message.kind == UNIT_MIGRATION_DONE
                                         || (restoring && unit_message.kind == UNIT_DUMP_DESCRIPTOR));
 
@@ -452,6 +458,12 @@ module ilc_ring_station
         unit_acknowledge <= 1'b1;
         case (unit_message.kind)
           UNIT_RESTORE_REQUEST: begin
+            if (restoring) begin
+              migration_state <= MIG_IDLE;
+              migration_region <= '0;
+              migration_target <= '0;
+              migration_pointer <= '0;
+            end
             restoring <= 1'b0;
             restore_active <= 1'b1;
             restore_step <= '0;
@@ -528,10 +540,10 @@ module ilc_ring_station
 
     assign ring_write = write_accept && region_space && region_index == 3'(region);
     assign message_load = region_load && unit_message.region == 3'(region);
-    assign base_enable = !rst_n || message_load || (ring_write && field == FIELD_BASE);
-    assign limit_enable = !rst_n || message_load || (ring_write && field == FIELD_LIMIT);
-    assign layout_enable = !rst_n || message_load || (ring_write && field == FIELD_LAYOUT);
-    assign channel_base_enable = !rst_n || message_load || (ring_write && field == FIELD_CHANNEL_BASE);
+    assign base_enable = !rst_n || defaults_load || message_load || (ring_write && field == FIELD_BASE);
+    assign limit_enable = !rst_n || defaults_load || message_load || (ring_write && field == FIELD_LIMIT);
+    assign layout_enable = !rst_n || defaults_load || message_load || (ring_write && field == FIELD_LAYOUT);
+    assign channel_base_enable = !rst_n || defaults_load || message_load || (ring_write && field == FIELD_CHANNEL_BASE);
 
     ilc_clock_gate u_base_gate (
       .clk(rclk),
@@ -562,7 +574,7 @@ module ilc_ring_station
     );
 
     always_ff @(posedge base_clk) begin
-      if (!rst_n) begin
+      if (!rst_n || defaults_load) begin
         base <= '0;
       end else begin
         base <= base_next;
@@ -570,7 +582,7 @@ module ilc_ring_station
     end
 
     always_ff @(posedge limit_clk) begin
-      if (!rst_n) begin
+      if (!rst_n || defaults_load) begin
         limit <= '0;
       end else begin
         limit <= limit_next;
@@ -578,7 +590,7 @@ module ilc_ring_station
     end
 
     always_ff @(posedge layout_clk) begin
-      if (!rst_n) begin
+      if (!rst_n || defaults_load) begin
         enable <= 1'b0;
         granule <= '0;
         mask <= '0;
@@ -590,7 +602,7 @@ module ilc_ring_station
     end
 
     always_ff @(posedge channel_base_clk) begin
-      if (!rst_n) begin
+      if (!rst_n || defaults_load) begin
         channel_base <= '0;
       end else begin
         channel_base <= channel_base_next;
