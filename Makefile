@@ -12,8 +12,8 @@ RTL ?= rtl/ilc_pkg.sv $(filter-out rtl/ilc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := $(sort $(wildcard constraints/*.sdc))
 MODES := func shift capture
 
-.PHONY: synth floorplan global place cts clock-report global-route route gds ci-flow equivalence floorplan-check \
-  FORCE
+.PHONY: synth floorplan global place cts clock-report global-route route gds handoff signoff ci-flow equivalence \
+  floorplan-check FORCE
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -87,6 +87,29 @@ $(FLOW)/final.def: $(FLOW)/route.stamp
 $(FLOW)/gds.stamp: $(FLOW)/final.def flow/gds_merge.py tools/tools.mk
 $(FLOW)/final.gds: $(FLOW)/gds.stamp
 	$(GDS_MERGE) -rd def_file=$(FLOW)/final.def -rd gds_file=$@ 2>&1 | tee $(FLOW)/gds.log
+
+# hand-off views: GDS, abstract, Liberty at SS and FF (one session each), netlist, parasitics, SDC per mode
+HANDOFF ?= build/handoff
+handoff: $(FLOW)/final.gds
+	@mkdir -p $(HANDOFF)
+	for corner in ss ff; do \
+	  KIND=views CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/views_$$corner.log 2>&1 \
+	    || exit 1; \
+	done
+	for mode in $(MODES); do \
+	  KIND=constraints MODE=$$mode CORNER=ss HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl \
+	    > $(HANDOFF)/constraints_$$mode.log 2>&1 || exit 1; \
+	done
+	cp $(FLOW)/final.gds $(HANDOFF)/julgoldite_ilc.gds
+	cp $(FLOW)/final.v $(HANDOFF)/julgoldite_ilc.v
+	ls -l $(HANDOFF)
+
+# Sign-off from a clean checkout: every stage to GDS, the sign-off run, then the project's own checks on the
+# routed design.
+signoff: $(FLOW)/final.gds
+	$(SIGNOFF) signoff/julgoldite_ilc.toml
+	$(MAKE) clock-report CLOCK_STAGE=final
+	python3 checks/slvt_share.py $(FLOW)/final.def
 
 # pictures of the placed layout and its congestion
 $(FLOW)/picture.stamp: $(FLOW)/placed.odb flow/picture.tcl tools/tools.mk

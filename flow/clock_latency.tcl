@@ -8,7 +8,17 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+file mkdir $::env(FLOW_DIR)/clock
+
+# The routed design is timed on extracted wires, earlier stages on the placement estimate.
+if {$::env(STAGE) eq "final"} {
+  set parasitics $::env(FLOW_DIR)/clock/final_${mode}_$::env(CORNER).spef
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $parasitics
+  read_spef $parasitics
+} else {
+  estimate_parasitics -placement
+}
 
 # Sinks are the registers of each clock and the SRAM clock pins. Each line holds the early and the late
 # arrival of the rising edge, derates included. The clock's own port comes first, since the delay of the
@@ -25,7 +35,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-file mkdir $::env(FLOW_DIR)/clock
 set table [open $::env(FLOW_DIR)/clock/latency_${mode}_$::env(CORNER).tsv w]
 puts $table "clock\tsink\tkind\tearly_ps\tlate_ps"
 foreach clock [all_clocks] {

@@ -43,9 +43,10 @@ puts [format "floorplan: die %.2f x %.2f um, core %.0f um2, cells %.0f um2, macr
 source flow/macros.tcl
 source flow/pins.tcl
 
-# taps, kept off the macro halos
+# Taps, kept off the macro halos. The rows stop 2 um short of the SRAMs' long edges, which leaves the router
+# room to reach the dense signal pins along one of them.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 1 -halo_width_y 1
+  -halo_width_x 2 -halo_width_y 1
 
 source flow/power.tcl
 

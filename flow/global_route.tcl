@@ -22,6 +22,7 @@ repair_timing -setup
 repair_timing -hold -hold_margin 10
 repair_design
 repair_timing -setup
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 global_route -end_incremental

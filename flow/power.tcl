@@ -21,10 +21,11 @@ add_pdn_connect -grid core -layers {M2 M7} -max_columns 2 -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Each SRAM gets M5 straps over its body, joined down to its M4 pins and up to the M8 straps.
-define_pdn_grid -name sram -voltage_domains Core -macro -cells fakeregfile_128x64 -grid_over_boundary \
-  -halo {1 1 1 1}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 1.44 -offset 1
+# Each SRAM gets M5 straps over its body, joined down to its M4 pins and up to the M8 straps. Two straps of
+# each net carry its 3 mW. They keep 2 um from both long edges, so that the signal pins along one edge have
+# M5 free to leave by, and M5 to M7 over the body stay open for the buses that cross the SRAM row.
+define_pdn_grid -name sram -voltage_domains Core -macro -cells fakeregfile_128x64 -grid_over_boundary
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 1.32 -pitch 2.88 -offset 2
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8}
 pdngen -dont_add_pins

@@ -77,13 +77,21 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
       }
     }
     if {$driver eq ""} {
-      error "scan_out\[$index\] is not reached from [[lindex $members end] getName] through buffers"
+      break
     }
     foreach pin [$driver getITerms] {
       if {[$pin isInputSignal]} {
         set exit $pin
       }
     }
+  }
+
+  # Repair can rebuild a scan link into logic that this walk does not follow. Such a chain keeps its order,
+  # and hold repair looks after its links.
+  if {[$exit getNet] ne $old_last} {
+    puts "scan reorder: chain $index kept as stitched, its walk ends at [[lindex $members end] getName]"
+    puts $record [format "chain %2d %5d flops as stitched" $index [llength $members]]
+    continue
   }
 
   # leaf groups in the order of their first register
