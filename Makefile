@@ -13,7 +13,7 @@ SDC := $(sort $(wildcard constraints/*.sdc))
 MODES := func shift capture
 
 .PHONY: synth floorplan global place cts clock-report global-route route gds handoff signoff ci-flow equivalence \
-  floorplan-check FORCE
+  floorplan-check model test FORCE
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -24,6 +24,14 @@ clock-report: $(FLOW)/clock/report.txt
 global-route: $(FLOW)/global_route.odb
 route: $(FLOW)/final.def
 gds: $(FLOW)/final.gds
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi
+
+# what CI runs
+test:
+	bash checks/test_all.sh
 
 # A stage runs again only when the content of its inputs changes: its stamp holds their hashes and is
 # rewritten only when these differ.
