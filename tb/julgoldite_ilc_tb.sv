@@ -234,7 +234,7 @@ module julgoldite_ilc_tb;
   end
 
 
-  // Helpers and runs sit in a class so that the simulator compiles each one as a routine of its own.
+  // Bench routines and runs sit in a class so that the simulator compiles each one as a routine of its own.
   // As module tasks they were all inlined into one initial block of tens of megabytes.
   class bench_sequencer;
 
