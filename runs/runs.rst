@@ -5,20 +5,25 @@ One line for each run that decided something. Timing is at the slow corner with 
 specification's uncertainty. Before the clock tree the clocks are ideal, so hold figures there only show
 that no path is short by itself.
 
-======================  ==========  ==================  ========  ========  =========  ======  ========  =====  =========
-Run                     Commit      Stage reached       fclk WNS  mclk WNS  TNS        Hold    Overflow  DRC    Area
-======================  ==========  ==================  ========  ========  =========  ======  ========  =====  =========
-`first placement`_      92ec9fa     detailed placement  -285 ps   +69 ps    -365 ns    -4.5 ps 0         --     21,053
-`pipelined requests`_   7689004     detailed placement  +18 ps    +49 ps    0          -0.1 ps 0         --     21,863
-`first tree`_           ebde221     clock tree          -76 ps    +9 ps     -1.2 ns    +5.8 ps --        --     --    
-`trees tuned`_          f293171     detailed route      +1.9 ps   +42 ps    0          +3.6 ps 0         1,680  23,187
-======================  ==========  ==================  ========  ========  =========  ======  ========  =====  =========
+=====================  =======  ==================  ========  ========  =======  ========  ========  =====  ======
+Run                    Commit   Stage reached       fclk WNS  mclk WNS  TNS      Hold      Overflow  DRC    Area
+=====================  =======  ==================  ========  ========  =======  ========  ========  =====  ======
+`first placement`_     92ec9fa  detailed placement  -285 ps   +69 ps    -365 ns  -4.5 ps   0         --     21,053
+`pipelined requests`_  7689004  detailed placement  +18 ps    +49 ps    0        -0.1 ps   0         --     21,863
+`first tree`_          ebde221  clock tree          -76 ps    +9 ps     -1.2 ns  +5.8 ps   --        --     --
+`trees tuned`_         f293171  detailed route      +1.9 ps   +42 ps    0        +3.6 ps   0         1,680  23,187
+`first routed`_        3afc557  detailed route      -14.8 ps  --        --       -46.6 ps  --        0      --
+=====================  =======  ==================  ========  ========  =======  ========  ========  =====  ======
 
 Area is the synthesized cell area with the eight SRAMs, in um2. Overflow is the router's global-route overflow
 at placement, or at the global route once there is one. Behind the tree, WNS and hold are those of the global
-route, and DRC is the count of the router's own markers after detailed routing.
+route, and DRC is the count of the router's own markers after detailed routing. The first routed run gives the
+sign-off command's extracted figures instead: the worst setup slack of the functional mode at SS (one figure for
+both fast clocks) and the worst hold of any mode.
 
 .. _first placement: placement.rst#first-placement
 .. _pipelined requests: placement.rst#pipelined-requests
 .. _first tree: clock_tree.rst#first-tree-run
 .. _trees tuned: clock_tree.rst#result
+.. _first routed: routed.rst
+
