@@ -4,7 +4,8 @@ set corners {ss ff}
 source flow/libraries.tcl
 read_db $::env(FLOW_DIR)/cts.odb
 set ::clock_tree_built 1
-source flow/modes.tcl
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_thread_count 8
 set_routing_layers -signal M2-M7 -clock M5-M7
