@@ -64,7 +64,7 @@ $(FLOW)/placed.odb: $(FLOW)/placed.stamp
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(FLOW)/place.log
 
 # clock trees, timing repair behind them and detailed placement
-$(FLOW)/cts.stamp: $(FLOW)/placed.odb $(SDC) flow/libraries.tcl flow/cts.tcl flow/scan_reorder.tcl \
+$(FLOW)/cts.stamp: $(FLOW)/placed.odb $(SDC) flow/libraries.tcl flow/cts.tcl flow/scan_reorder.tcl flow/modes.tcl \
   flow/report_timing.tcl tools/tools.mk
 $(FLOW)/cts.odb: $(FLOW)/cts.stamp
 	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(FLOW)/cts.log
@@ -81,13 +81,14 @@ $(FLOW)/clock/report.txt: $(CLOCK_TABLES) checks/clock_tree_report.py
 	python3 checks/clock_tree_report.py $(FLOW)/clock | tee $@
 
 # global routing, which must close without overflow, and repair on its wires
-$(FLOW)/global_route.stamp: $(FLOW)/cts.odb $(SDC) flow/libraries.tcl flow/global_route.tcl flow/report_timing.tcl \
-  tools/tools.mk
+$(FLOW)/global_route.stamp: $(FLOW)/cts.odb $(SDC) flow/libraries.tcl flow/global_route.tcl flow/modes.tcl \
+  flow/report_timing.tcl tools/tools.mk
 $(FLOW)/global_route.odb: $(FLOW)/global_route.stamp
 	$(LAYOUT) flow/global_route.tcl 2>&1 | tee $(FLOW)/global_route.log
 
 # detailed routing and fillers
-$(FLOW)/route.stamp: $(FLOW)/global_route.odb $(SDC) flow/libraries.tcl flow/detail_route.tcl tools/tools.mk
+$(FLOW)/route.stamp: $(FLOW)/global_route.odb $(SDC) flow/libraries.tcl flow/detail_route.tcl flow/modes.tcl \
+  tools/tools.mk
 $(FLOW)/final.def: $(FLOW)/route.stamp
 	$(LAYOUT) flow/detail_route.tcl 2>&1 | tee $(FLOW)/detail_route.log
 

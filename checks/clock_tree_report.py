@@ -10,8 +10,9 @@ SKEW_LIMIT_PS = 80.0
 INSERTION_LIMIT_PS = 350.0
 CAPTURE_LIMIT_PS = 25.0
 
-# The skew and insertion limits bind the two fast clocks, which pass their OCCs. The capture limit binds every
-# sink, whichever clock reaches it in capture.
+# The skew and insertion limits bind the two fast clocks from their pins through the OCCs to every register and
+# SRAM clock pin behind them. The OCC's own control registers stand ahead of its gate, on the pin's net, and are
+# counted apart. The capture limit binds every sink, whichever clock reaches it in capture.
 FAST_CLOCKS = ("fclk", "mclk")
 
 
@@ -63,7 +64,11 @@ def judge(folder, corners):
                 failures.append(f"{corner}: {clock} reaches no sink")
                 continue
         for clock, entries in sorted(clocks.items()):
-            entries.sort()
+            ahead = [entry for entry in entries if entry[2] == "occ"]
+            entries = sorted(entry for entry in entries if entry[2] != "occ")
+            if ahead:
+                print(f"{corner}: {clock} OCC control registers ahead of the gate: {len(ahead)}, "
+                      f"{min(ahead)[0]:.1f} to {max(ahead)[0]:.1f} ps")
             earliest, latest = entries[0], entries[-1]
             skew = latest[0] - earliest[0]
             macros = [entry for entry in entries if entry[2] == "macro"]

@@ -20,8 +20,9 @@ if {$::env(STAGE) eq "final"} {
   estimate_parasitics -placement
 }
 
-# Sinks are the registers of each clock and the SRAM clock pins. Each line holds the early and the late
-# arrival of the rising edge, derates included. The clock's own port comes first, since the delay of the
+# Sinks are the registers of each clock and the SRAM clock pins, with the OCC's own control registers, which
+# sit ahead of its gate, marked apart. Each line holds the early and the late arrival of the rising edge,
+# derates included. The clock's own port comes first, since the delay of the
 # driver outside the block is no part of the tree.
 set block [ord::get_db_block]
 set macro_pins {}
@@ -46,7 +47,8 @@ foreach clock [all_clocks] {
     if {[get_full_name $pin] in $macro_names || $name ni [lmap found [get_property $pin clocks] {get_name $found}]} {
       continue
     }
-    puts $table [format "%s\t%s\tregister\t%.2f\t%.2f" $name [get_full_name $pin] \
+    set kind [expr {[string match u_?clk_occ.* [get_full_name $pin]] ? "occ" : "register"}]
+    puts $table [format "%s\t%s\t%s\t%.2f\t%.2f" $name [get_full_name $pin] $kind \
       [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
   }
   foreach pin $macro_pins {

@@ -66,6 +66,33 @@ foreach clock [all_clocks] {
   }
 }
 
+# The OCC control registers count PLL edges next to their gate and talk to nothing behind it, yet the tree
+# builder balances them against the whole tree with a chain of some fifteen buffers, whose variation breaks
+# hold between them. They go back onto the clock port, and the chain goes.
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(f|m)clk_occ\.} [$inst getName] -> domain] && [string match DFF* [[$inst getMaster] getName]]} {
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect [$block findNet ${domain}clk]
+  }
+}
+set idle 1
+while {$idle} {
+  set idle 0
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL" || [llength [$out getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        if {$out ne "NULL"} {
+          odb::dbNet_destroy $out
+        }
+        set idle 1
+      }
+    }
+  }
+}
+
 # Each SRAM clock pin joins the net of the nearest register of its own clock, among the nets that the net it
 # left reaches through buffers and inverters alone. So a net behind a clock gate never qualifies, and one
 # behind an odd count of inverters neither.
@@ -144,8 +171,7 @@ puts [format "ring clock mux: %d delay cells, tclk %.1f ps after rclk" $step [ri
 
 # Port budgets count from the mean arrival at the registers once the tree stands.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+source flow/modes.tcl
 estimate_parasitics -placement
 set reports $::env(FLOW_DIR)/reports/cts_built
 source flow/report_timing.tcl

@@ -4,8 +4,7 @@ set corners {ss ff}
 source flow/libraries.tcl
 read_db $::env(FLOW_DIR)/global_route.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+source flow/modes.tcl
 source $platform/setRC.tcl
 set_thread_count 8
 
@@ -38,6 +37,10 @@ detailed_route -output_drc $::env(FLOW_DIR)/route_drc.rpt -verbose 1 -droute_tim
 foreach strip $strips {
   odb::dbObstruction_destroy $strip
 }
+
+# Timing on the extracted wires, with the routes mended after each round of repair
+repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin 5
+finish_route
 
 # Every gap in the rows takes a filler, so that the wells and rails run through. Each flavour has its own
 # fillers, since a filler takes the implant of its neighbours.

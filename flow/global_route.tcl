@@ -4,8 +4,7 @@ set corners {ss ff}
 source flow/libraries.tcl
 read_db $::env(FLOW_DIR)/cts.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+source flow/modes.tcl
 source $platform/setRC.tcl
 set_thread_count 8
 set_routing_layers -signal M2-M7 -clock M5-M7

@@ -42,3 +42,9 @@ What the lines say, read but not yet acted on:
 Not run on this layout yet: the whole sign-off (gate-level simulation, equivalence with the routed netlist,
 crossings, DRC, LVS, power, IR drop), the OCC check and the scan flush on the routed netlist, the clock figures on
 extracted wires, the hand-off views.
+
+A first answer to the capture, shift-hold and OCC-tree lines followed in the tree and route stages: the capture
+mode joins timing repair as scenes of its own, the OCC control registers go back onto their clock pin instead of
+the end of a 15-buffer chain, and the routed design is repaired on extracted wires. By the router's own
+extraction that run gave setup +2.7 ps, hold +5.3 ps and no router marker. The sign-off command has not judged
+that layout, so the figures above and ``signoff/pending`` still stand for 3afc557.
