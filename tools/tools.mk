@@ -20,3 +20,11 @@ SIGNOFF = signoff run
 
 # four-state simulation for the own checks: they fill in the file list, the top module and plusargs
 FOUR_STATE_SIMULATION = poppy sim --threads 4 -nospecify -f {files} --top {top} {plusargs}
+
+# Router options and commands that OpenROAD lacks. The layout scripts run without them: they leave out the
+# option, or print that the hook's step is skipped.
+# The tree builder's skew is bounded, so that it does not trade skew for slack.
+export CLOCK_TREE_OPTIONS := -max_skew 50
+# A detailed route that has not closed in three and a half hours stops with its markers left, to be judged.
+export DETAIL_ROUTE_OPTIONS := -droute_time_limit 12600
+export ROUTED_REPAIR_HOOK := tools/hooks/routed_repair.tcl
