@@ -88,7 +88,7 @@ $(FLOW)/global_route.odb: $(FLOW)/global_route.stamp
 
 # detailed routing and fillers
 $(FLOW)/route.stamp: $(FLOW)/global_route.odb $(SDC) flow/libraries.tcl flow/detail_route.tcl flow/modes.tcl \
-  tools/tools.mk
+  tools/tools.mk $(wildcard tools/hooks/*.tcl)
 $(FLOW)/final.def: $(FLOW)/route.stamp
 	$(LAYOUT) flow/detail_route.tcl 2>&1 | tee $(FLOW)/detail_route.log
 

@@ -39,9 +39,10 @@ foreach inst [$block getInsts] {
 }
 
 # Strong buffers in the fast flavour keep the insertion delay under the limit from the west clock pins to the
-# far east corners. The skew is bounded, so that the tree builder does not trade it for slack.
+# far east corners.
 set tree_buffers [lmap size {8 12f 16f 24} {string cat BUFx $size _ASAP7_75t_SL}]
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $tree_buffers -max_skew 50
+set tree_options [expr {[info exists ::env(CLOCK_TREE_OPTIONS)] ? $::env(CLOCK_TREE_OPTIONS) : {}}]
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $tree_buffers {*}$tree_options
 report_cts -out_file $::env(FLOW_DIR)/cts_tree.rpt
 
 # The clock ports feed only their OCC, or the ring clock mux, and a few OCC registers beside the pin. The root

@@ -31,16 +31,20 @@ foreach inst [$block getInsts] {
   lappend strips [odb::dbObstruction_create $block $cut $left [$box yMin] $right [$box yMax]]
 }
 
-# A route that has not closed in three and a half hours stops with its markers left, to be judged.
-detailed_route -output_drc $::env(FLOW_DIR)/route_drc.rpt -verbose 1 -droute_time_limit 12600
+set route_options [expr {[info exists ::env(DETAIL_ROUTE_OPTIONS)] ? $::env(DETAIL_ROUTE_OPTIONS) : {}}]
+detailed_route -output_drc $::env(FLOW_DIR)/route_drc.rpt -verbose 1 {*}$route_options
 
 foreach strip $strips {
   odb::dbObstruction_destroy $strip
 }
 
-# Timing on the extracted wires, with the routes mended after each round of repair
-repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin 5
-finish_route
+# Timing on the extracted wires, with the routes mended after each round of repair. The router's own repair
+# comes from a hook, and without one the design keeps the repair made on the global routes.
+if {[info exists ::env(ROUTED_REPAIR_HOOK)] && $::env(ROUTED_REPAIR_HOOK) ne ""} {
+  source $::env(ROUTED_REPAIR_HOOK)
+} else {
+  puts "routed repair: no hook given, the repair of the global route stands"
+}
 
 # Every gap in the rows takes a filler, so that the wells and rails run through. Each flavour has its own
 # fillers, since a filler takes the implant of its neighbours.
@@ -53,7 +57,10 @@ foreach flavour {L R SL} {
 filler_placement $fillers
 global_connect
 check_placement
-set markers [detailed_route -check_only -output_drc $::env(FLOW_DIR)/route_check.rpt]
+drt::check_drc -output_file $::env(FLOW_DIR)/route_check.rpt
+set report [open $::env(FLOW_DIR)/route_check.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $report]]
+close $report
 puts "router markers after fill: $markers"
 
 write_db $::env(FLOW_DIR)/final.odb
