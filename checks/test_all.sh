@@ -23,8 +23,8 @@ step() {
   fi
 }
 
-# specification lock, design description and testbench
-step signoff-function signoff run signoff/julgoldite_ilc.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff-function
+# specification lock, design description, testbench, coverage and mutants
+step signoff-function signoff run signoff/julgoldite_ilc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-function
 
 # reference model
 step reference-model python3 -m pytest -q model
