@@ -2,26 +2,18 @@
 """Four-state simulation from reset: no control output of the block may be unknown once the resets are released."""
 
 import argparse
-import glob
 import json
 import os
 import re
-import shlex
-import subprocess
 import sys
 
-from scan_flush import COMMAND_VARIABLE, KIT_CELLS, cell_models, simulator_template
+from simulation import COMMAND_VARIABLE, TIMEOUT, cell_models, kit_cells, simulate, simulator_template
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BENCH = os.path.join(ROOT, "checks", "four_state_tb.sv")
 TOP = "four_state_tb"
 EXPECTED = 50
 SRAM_MODEL = "sim/fakeregfile_128x64.sv"
-
-
-def kit_cells():
-    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    return sorted(glob.glob(os.path.join(flow_home, KIT_CELLS)))
 
 
 def design_files(source):
@@ -39,6 +31,7 @@ def main():
                         help="cell model file (repeatable; default: the kit's models, renamed copies added for a netlist)")
     parser.add_argument("--simulator", help=f"command template (default: {COMMAND_VARIABLE} in tools/tools.mk)")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "checks", "four_state"), help="build folder")
+    parser.add_argument("--timeout", type=int, default=TIMEOUT, help="seconds the simulation may take")
     args = parser.parse_args()
 
     # inputs
@@ -72,14 +65,10 @@ def main():
             listing.write(name + "\n")
 
     # run
-    words = [word.format(files=file_list, top=TOP, plusargs="") for word in shlex.split(template)]
-    words = [word for word in words if word]
+    returncode, problem = simulate(template, file_list, TOP, "", args.build, args.timeout)
     log_name = os.path.join(args.build, "run.log")
-    try:
-        with open(log_name, "w") as log:
-            run = subprocess.run(words, stdout=log, stderr=subprocess.STDOUT, cwd=args.build)
-    except OSError as error:
-        print(f"simulator did not start: {error}")
+    if returncode is None:
+        print(problem)
         print(f"0 passed, {EXPECTED} failed")
         return 1
     with open(log_name) as log:
@@ -102,8 +91,8 @@ def main():
             done = True
 
     # a run that stopped early counts its missing items as failed
-    if not done or run.returncode != 0 or passed + failed != EXPECTED:
-        print(f"simulation ended early or incomplete (exit {run.returncode}), see {log_name}")
+    if not done or returncode != 0 or passed + failed != EXPECTED:
+        print(f"simulation ended early or incomplete (exit {returncode}), see {log_name}")
         failed = EXPECTED - passed
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1

@@ -2,12 +2,11 @@
 """Shift a pattern through every scan chain of a netlist at once and compare each chain's output with its length."""
 
 import argparse
-import glob
 import os
 import re
-import shlex
-import subprocess
 import sys
+
+from simulation import COMMAND_VARIABLE, TIMEOUT, cell_models, simulate, simulator_template
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BENCH = os.path.join(ROOT, "checks", "scan_flush_tb.sv")
@@ -15,21 +14,6 @@ TOP = "scan_flush_tb"
 CHAINS = 16
 PATTERN_CYCLES = 192
 SRAM_MODEL = os.path.join(ROOT, "sim", "fakeregfile_128x64.sv")
-KIT_CELLS = "platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v"
-FLAVOURS = ["L", "SL"]
-COMMAND_VARIABLE = "FOUR_STATE_SIMULATION"
-
-
-def simulator_template(given):
-    """The simulator's command line, with {files}, {top} and {plusargs} to fill in."""
-    if given:
-        return given
-    with open(os.path.join(ROOT, "tools", "tools.mk")) as tools:
-        for line in tools:
-            match = re.match(rf"{COMMAND_VARIABLE}\s*=\s*(.*)", line)
-            if match:
-                return match.group(1).strip()
-    return None
 
 
 def read_chains(name):
@@ -40,49 +24,6 @@ def read_chains(name):
             if match:
                 lengths[int(match.group(1))] = int(match.group(2))
     return lengths
-
-
-def cell_models(netlist, folder, given):
-    """Kit models, with run-time copies renamed for the LVT and SLVT cells, and empty modules for port-less cells.
-
-    The kit ships behavioural models of its RVT cells only. The other flavours share their function, so a copy with
-    the module names changed serves them."""
-    if given is not None:
-        return [os.path.abspath(name) for name in given], []
-    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    originals = sorted(glob.glob(os.path.join(flow_home, KIT_CELLS)))
-    if not originals:
-        return [], ["no kit cell models found"]
-    os.makedirs(folder, exist_ok=True)
-    models = []
-    known = set()
-    for original in originals:
-        with open(original) as model:
-            text = model.read()
-        known.update(re.findall(r"^\s*module\s+(\w+)", text, re.M))
-        models.append(original)
-        for flavour in FLAVOURS:
-            copy = os.path.join(folder, os.path.basename(original).replace("_RVT_", f"_{flavour}VT_"))
-            renamed = re.sub(r"(_ASAP7_75t_)R\b", rf"\g<1>{flavour}", text)
-            known.update(re.findall(r"^\s*module\s+(\w+)", renamed, re.M))
-            with open(copy, "w") as model:
-                model.write(renamed)
-            models.append(copy)
-
-    # cells of the netlist without a model: only those without pins (taps, fillers) may stand in as empty modules
-    with open(netlist) as source:
-        text = source.read()
-    used = set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s+\S+\s*\(", text, re.M))
-    pinless = set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s+\S+\s*\(\s*\)\s*;", text, re.M))
-    missing = sorted(used - known)
-    problems = [f"no model for {cell}" for cell in missing if cell not in pinless]
-    stubs = os.path.join(folder, "pinless_cells.v")
-    with open(stubs, "w") as model:
-        for cell in missing:
-            if cell in pinless:
-                model.write(f"module {cell} ();\nendmodule\n")
-    models.append(stubs)
-    return models, problems
 
 
 def bit(value, inverted):
@@ -110,6 +51,7 @@ def main():
                         help="cell model file (repeatable; default: the kit's models and renamed copies)")
     parser.add_argument("--simulator", help=f"command template (default: {COMMAND_VARIABLE} in tools/tools.mk)")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "checks", "scan_flush"), help="build folder")
+    parser.add_argument("--timeout", type=int, default=TIMEOUT, help="seconds the simulation may take")
     args = parser.parse_args()
 
     # inputs
@@ -119,7 +61,7 @@ def main():
         problems.append(f"no simulator command ({COMMAND_VARIABLE})")
     for name in (args.netlist, args.chains):
         if not os.path.isfile(name):
-            problems.append(f"missing {name} (the flow's global placement writes it)")
+            problems.append(f"missing {name}")
     lengths = read_chains(args.chains) if os.path.isfile(args.chains) else {}
     if os.path.isfile(args.chains) and sorted(lengths) != list(range(CHAINS)):
         problems.append(f"{args.chains} lists chains {sorted(lengths)}, not 0..{CHAINS - 1}")
@@ -141,14 +83,10 @@ def main():
     with open(file_list, "w") as listing:
         for name in [BENCH] + models + [SRAM_MODEL, os.path.abspath(args.netlist)]:
             listing.write(name + "\n")
-    words = [word.format(files=file_list, top=TOP, plusargs=f"+cycles={cycles}") for word in shlex.split(template)]
-    words = [word for word in words if word]
+    returncode, problem = simulate(template, file_list, TOP, f"+cycles={cycles}", args.build, args.timeout)
     log_name = os.path.join(args.build, "run.log")
-    try:
-        with open(log_name, "w") as log:
-            run = subprocess.run(words, stdout=log, stderr=subprocess.STDOUT, cwd=args.build)
-    except OSError as error:
-        print(f"simulator did not start: {error}")
+    if returncode is None:
+        print(problem)
         print(f"0 passed, {CHAINS} failed")
         return 1
 
@@ -165,8 +103,8 @@ def main():
                     outputs[chain].append(match.group(3)[CHAINS - 1 - chain].lower())
             elif line.startswith("SHIFT DONE"):
                 done = True
-    if not done or run.returncode != 0 or len(inputs[0]) != cycles:
-        print(f"simulation ended early (exit {run.returncode}, {len(inputs[0])} of {cycles} cycles), see {log_name}")
+    if not done or returncode != 0 or len(inputs[0]) != cycles:
+        print(f"simulation ended early (exit {returncode}, {len(inputs[0])} of {cycles} cycles), see {log_name}")
         print(f"0 passed, {CHAINS} failed")
         return 1
 
