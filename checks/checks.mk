@@ -1,10 +1,10 @@
-# Own checks in four-state simulation: outputs known after reset, and a shift through every scan chain
+# Own checks in four-state simulation: outputs known after reset, a shift through every scan chain, capture pulses
 
 SCAN_NETLIST ?= $(FLOW)/global.v
 SCAN_CHAINS ?= $(FLOW)/scan_chains.txt
 FOUR_STATE_NETLIST ?=
 
-.PHONY: four-state scan-flush
+.PHONY: four-state scan-flush occ-check-routed
 
 four-state:
 	python3 checks/four_state_check.py --simulator '$(FOUR_STATE_SIMULATION)' \
@@ -12,3 +12,11 @@ four-state:
 
 scan-flush:
 	python3 checks/scan_flush.py --simulator '$(FOUR_STATE_SIMULATION)' --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
+
+# routed netlist
+ROUTED_NETLIST ?= $(FLOW)/final.v
+ROUTED_CHECKS_BUILD ?= build/checks/routed
+
+occ-check-routed:
+	python3 checks/occ_check.py --simulator '$(FOUR_STATE_SIMULATION)' --top --netlist $(ROUTED_NETLIST) \
+	  --build $(ROUTED_CHECKS_BUILD)/occ

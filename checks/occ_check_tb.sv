@@ -43,8 +43,8 @@ module occ_check_tb;
     .scan_en(scan_en),
     .test_domain(test_domain)
   );
-  assign fclk_out = `OCC_FCLK_PROBE;
-  assign mclk_out = `OCC_MCLK_PROBE;
+  assign fclk_out = `OCC_FCLK_PROBE ;
+  assign mclk_out = `OCC_MCLK_PROBE ;
 `else
   ilc_occ u_fclk_occ (
     .pll_clk(fclk),
