@@ -4,7 +4,7 @@ SCAN_NETLIST ?= $(FLOW)/global.v
 SCAN_CHAINS ?= $(FLOW)/scan_chains.txt
 FOUR_STATE_NETLIST ?=
 
-.PHONY: four-state scan-flush occ-check-routed
+.PHONY: four-state scan-flush occ-check-routed scan-flush-routed
 
 four-state:
 	python3 checks/four_state_check.py --simulator '$(FOUR_STATE_SIMULATION)' \
@@ -13,10 +13,15 @@ four-state:
 scan-flush:
 	python3 checks/scan_flush.py --simulator '$(FOUR_STATE_SIMULATION)' --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
 
-# routed netlist
+# routed netlist, with the chains as reordered after the clock tree
 ROUTED_NETLIST ?= $(FLOW)/final.v
+ROUTED_CHAINS ?= $(FLOW)/scan_chains_cts.txt
 ROUTED_CHECKS_BUILD ?= build/checks/routed
 
 occ-check-routed:
 	python3 checks/occ_check.py --simulator '$(FOUR_STATE_SIMULATION)' --top --netlist $(ROUTED_NETLIST) \
 	  --build $(ROUTED_CHECKS_BUILD)/occ
+
+scan-flush-routed:
+	python3 checks/scan_flush.py --simulator '$(FOUR_STATE_SIMULATION)' --netlist $(ROUTED_NETLIST) \
+	  --chains $(ROUTED_CHAINS) --build $(ROUTED_CHECKS_BUILD)/scan_flush

@@ -20,7 +20,7 @@ def read_chains(name):
     lengths = {}
     with open(name) as chains:
         for line in chains:
-            match = re.match(r"chain\s+(\d+)\s+\S+\s+(\d+) flops", line)
+            match = re.match(r"chain\s+(\d+)\s+(?:[a-z]\w*\s+)?(\d+) flops", line)
             if match:
                 lengths[int(match.group(1))] = int(match.group(2))
     return lengths
