@@ -4,7 +4,7 @@ SCAN_NETLIST ?= $(FLOW)/global.v
 SCAN_CHAINS ?= $(FLOW)/scan_chains.txt
 FOUR_STATE_NETLIST ?=
 
-.PHONY: four-state scan-flush occ-check-routed scan-flush-routed
+.PHONY: four-state scan-flush occ-check-routed scan-flush-routed four-state-routed
 
 four-state:
 	python3 checks/four_state_check.py --simulator '$(FOUR_STATE_SIMULATION)' \
@@ -25,3 +25,7 @@ occ-check-routed:
 scan-flush-routed:
 	python3 checks/scan_flush.py --simulator '$(FOUR_STATE_SIMULATION)' --netlist $(ROUTED_NETLIST) \
 	  --chains $(ROUTED_CHAINS) --build $(ROUTED_CHECKS_BUILD)/scan_flush
+
+four-state-routed:
+	python3 checks/four_state_check.py --simulator '$(FOUR_STATE_SIMULATION)' --netlist $(ROUTED_NETLIST) \
+	  --build $(ROUTED_CHECKS_BUILD)/four_state

@@ -404,9 +404,12 @@ module four_state_tb;
     end
     if (traffic_done && ring_good && good_responses == WRITES) begin
       $display("RESULT PASS traffic %0d writes answered OKAY, ring answers as expected", WRITES);
+    end else if (ring_good) begin
+      $display("RESULT FAIL traffic %0d of %0d writes answered, %0d OKAY, ring answers as expected", responses,
+               WRITES, good_responses);
     end else begin
-      $display("RESULT FAIL traffic %0d of %0d writes answered, %0d OKAY, ring answers %s", responses, WRITES,
-               good_responses, ring_good ? "as expected" : "wrong or missing");
+      $display("RESULT FAIL traffic %0d of %0d writes answered, %0d OKAY, ring answers wrong or missing", responses,
+               WRITES, good_responses);
     end
     if (ready_time < 0.0) begin
       $display("RESULT NOTE ports never ready");
