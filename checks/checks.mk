@@ -4,7 +4,7 @@ SCAN_NETLIST ?= $(FLOW)/global.v
 SCAN_CHAINS ?= $(FLOW)/scan_chains.txt
 FOUR_STATE_NETLIST ?=
 
-.PHONY: four-state scan-flush occ-check-routed scan-flush-routed four-state-routed
+.PHONY: four-state scan-flush occ-check-routed scan-flush-routed four-state-routed routed-checks
 
 four-state:
 	python3 checks/four_state_check.py --simulator '$(FOUR_STATE_SIMULATION)' \
@@ -29,3 +29,15 @@ scan-flush-routed:
 four-state-routed:
 	python3 checks/four_state_check.py --simulator '$(FOUR_STATE_SIMULATION)' --netlist $(ROUTED_NETLIST) \
 	  --build $(ROUTED_CHECKS_BUILD)/four_state
+
+# Each of the three runs whatever the others gave, so that one miss does not hide the rest.
+routed-checks:
+	@passed=0; failed=0; \
+	for check in occ-check-routed scan-flush-routed four-state-routed; do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); result=pass; \
+	  else failed=$$((failed + 1)); result=FAIL; fi; \
+	  echo "$$check: $$result in $$((SECONDS - start)) s"; \
+	done; \
+	echo "routed-checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
