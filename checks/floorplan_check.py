@@ -265,7 +265,8 @@ def trace_chain(design, net_of, index):
 
 
 def next_scan_load(design, net_of, start):
-    """The first scan input or scan output port behind this net and the buffers and inverters it drives."""
+    """The first scan input or scan output port behind this net and the buffers and inverters it drives. The
+    chain enters the gate at each scan output on its A pin; pin B takes test_mode."""
     frontier, seen = [start], {start}
     while frontier:
         following = []
@@ -276,7 +277,7 @@ def next_scan_load(design, net_of, start):
                     return inst, pin
                 if pin == "SI" and master.startswith("SDF"):
                     return inst, pin
-                if pin == "A" and re.match(r"(CK)?(BUF|INV)|HB\d", master):
+                if pin == "A" and re.match(r"(CK)?(BUF|INV)|HB\d|AND2", master):
                     output = net_of.get((inst, "Y"))
                     if output and output not in seen:
                         seen.add(output)
