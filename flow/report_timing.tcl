@@ -22,6 +22,8 @@ foreach clock {fclk mclk rclk} {
   puts $summary "$clock: worst slack [format %.1f [get_property [lindex $paths 0] slack]] ps"
   set worst {}
   set failing {}
+  set count {}
+  set example {}
   foreach path $paths {
     set name [get_full_name [get_property $path endpoint]]
     set unit [expr {[string match *.* $name] ? [lindex [split $name .] 0] : "ports"}]

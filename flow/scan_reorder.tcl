@@ -18,7 +18,7 @@ proc driven_net {inst} {
 # The scan flop whose scan input the net reaches, directly or through buffers and pairs of inverters, which
 # repair may have put on the way, and the pin where the net enters that way.
 proc next_in_chain {net {inverted 0} {depth 0}} {
-  if {$net eq "NULL" || $depth > 8} {
+  if {$net eq "NULL" || $depth > 16} {
     return {}
   }
   foreach pin [$net getITerms] {
@@ -53,6 +53,16 @@ proc scan_output_net {inst} {
   return $net
 }
 
+# chain lengths as stitched
+set stitched {}
+set listing [open $::env(FLOW_DIR)/scan_chains.txt]
+foreach line [split [read $listing] \n] {
+  if {[regexp {^chain\s+(\d+)\s+\w+\s+(\d+) flops} $line -> index length]} {
+    dict set stitched $index $length
+  }
+}
+close $listing
+
 set record [open $::env(FLOW_DIR)/scan_chains_cts.txt w]
 set changes 0
 for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
@@ -65,32 +75,55 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
   }
   set entry [[[lindex $members 0] findITerm SI] getNet]
 
-  # The pin that takes the chain's last output towards its port: the port itself, or the input of the first
-  # buffer on the way.
+  # The way from the chain's last output to its port: the gate at the port, which takes the chain on its A
+  # input, and the buffers and inverters that repair put on either side of it. Each step holds the pin that
+  # the way enters and the number of inverters between that pin and the port.
   set exit [$block findBTerm "scan_out\[$index\]"]
   set old_last [scan_output_net [lindex $members end]]
+  set way {}
+  set inverters 0
   while {[$exit getNet] ne $old_last} {
     set driver ""
     foreach pin [[$exit getNet] getITerms] {
-      if {[$pin isOutputSignal] && [regexp {^(BUF|HB|INV)} [[[$pin getInst] getMaster] getName]]} {
+      if {[$pin isOutputSignal] && [regexp {^(BUF|HB|INV|AND2)} [[[$pin getInst] getMaster] getName]]} {
         set driver [$pin getInst]
       }
     }
     if {$driver eq ""} {
       break
     }
-    foreach pin [$driver getITerms] {
-      if {[$pin isInputSignal]} {
-        set exit $pin
-      }
-    }
+    lappend way [list $exit $inverters]
+    set exit [$driver findITerm A]
+    incr inverters [string match INV* [[$driver getMaster] getName]]
   }
 
-  # Repair can rebuild a scan link into logic that this walk does not follow. Such a chain keeps its order,
+  lappend way [list $exit $inverters]
+
+  # Repair can rebuild a scan link into logic that these walks do not follow. Such a chain keeps its order,
   # and hold repair looks after its links.
-  if {[$exit getNet] ne $old_last} {
+  if {[$exit getNet] ne $old_last || [llength $way] < 2} {
     puts "scan reorder: chain $index kept as stitched, its walk ends at [[lindex $members end] getName]"
-    puts $record [format "chain %2d %5d flops as stitched" $index [llength $members]]
+    puts $record [format "chain %2d %5d flops as stitched" $index [dict get $stitched $index]]
+    continue
+  }
+
+  # The new last register takes over the pin furthest from the port whose way there is the chain's alone, since
+  # a buffer on the way may also feed the old register's value to logic, which must keep it. The port itself
+  # stays behind its gate, and the inverters left out of the way must come in pairs.
+  set handover ""
+  for {set step 1} {$step < [llength $way]} {incr step} {
+    set net [[lindex $way $step-1 0] getNet]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+      break
+    }
+    lassign [lindex $way $step] pin nearer
+    if {($inverters - $nearer) % 2 == 0} {
+      set handover $pin
+    }
+  }
+  if {$handover eq ""} {
+    puts "scan reorder: chain $index kept as stitched, no pin on its way out serves the chain alone"
+    puts $record [format "chain %2d %5d flops as stitched" $index [dict get $stitched $index]]
     continue
   }
 
@@ -121,8 +154,8 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
   }
   set new_last [scan_output_net [lindex $order end]]
   if {$new_last ne $old_last} {
-    $exit disconnect
-    $exit connect $new_last
+    $handover disconnect
+    $handover connect $new_last
   }
   puts $record [format "chain %2d %5d flops in %4d leaf groups, %s to %s" $index [llength $order] \
     [dict size $groups] [[lindex $order 0] getName] [[lindex $order end] getName]]
@@ -135,7 +168,7 @@ set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set out [driven_net $inst]
