@@ -61,6 +61,9 @@ proc output_net {inst} {
   return $net
 }
 
+set scan_out_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set gate_offset [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+set test_mode [[$block findBTerm test_mode] getNet]
 set record [open $::env(FLOW_DIR)/scan_chains.txt w]
 set index 0
 foreach {domain members} $order {
@@ -71,10 +74,21 @@ foreach {domain members} $order {
     [[lindex $members $position] findITerm SI] connect [output_net $previous]
   }
 
-  # The RTL ties each scan output low, through a buffer of its own, which gives way to the chain's last flop.
+  # The RTL ties each scan output low, through a buffer of its own, which gives way to a gate at the port. The
+  # gate passes the chain's last flop in test mode and drives 0 in functional mode, where that flop has no
+  # reset and would leave the port unknown.
   set port [$block findBTerm "scan_out\[$index\]"]
   set old [$port getNet]
-  $port connect [output_net [lindex $members end]]
+  set gate [odb::dbInst_create $block $scan_out_gate scan_out_gate_$index]
+  [$gate findITerm A] connect [output_net [lindex $members end]]
+  [$gate findITerm B] connect $test_mode
+  set gated [odb::dbNet_create $block scan_out_gated_$index]
+  [$gate findITerm Y] connect $gated
+  $port disconnect
+  $port connect $gated
+  set pin_box [$port getBBox]
+  $gate setLocation [expr {[$pin_box xMax] + $gate_offset}] [$pin_box yMin]
+  $gate setPlacementStatus PLACED
   foreach pin [$old getITerms] {
     if {[$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
       odb::dbInst_destroy [$pin getInst]
@@ -107,3 +121,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# supply pins of the scan output gates
+global_connect
