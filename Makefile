@@ -12,14 +12,15 @@ RTL ?= rtl/ilc_pkg.sv $(filter-out rtl/ilc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := $(sort $(wildcard constraints/*.sdc))
 MODES := func shift capture
 
-.PHONY: synth floorplan global place cts clock-report global-route route gds handoff signoff ci-flow equivalence \
-  floorplan-check model test FORCE
+.PHONY: synth floorplan global place cts shift-hold clock-report global-route route gds handoff signoff ci-flow \
+  equivalence floorplan-check model test FORCE
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
 global: $(FLOW)/global.odb
 place: $(FLOW)/placed.odb $(FLOW)/placed.png
 cts: $(FLOW)/cts.odb
+shift-hold: $(FLOW)/shift_hold.odb
 clock-report: $(FLOW)/clock/report.txt
 global-route: $(FLOW)/global_route.odb
 route: $(FLOW)/final.def
@@ -80,8 +81,13 @@ $(FLOW)/clock/latency_%.tsv: $(FLOW)/clock.stamp
 $(FLOW)/clock/report.txt: $(CLOCK_TABLES) checks/clock_tree_report.py
 	python3 checks/clock_tree_report.py $(FLOW)/clock | tee $@
 
+# hold in scan shift, with the shift constraints alone
+$(FLOW)/shift_hold.stamp: $(FLOW)/cts.odb $(SDC) flow/libraries.tcl flow/shift_hold.tcl tools/tools.mk
+$(FLOW)/shift_hold.odb: $(FLOW)/shift_hold.stamp
+	$(LAYOUT) flow/shift_hold.tcl 2>&1 | tee $(FLOW)/shift_hold.log
+
 # global routing, which must close without overflow, and repair on its wires
-$(FLOW)/global_route.stamp: $(FLOW)/cts.odb $(SDC) flow/libraries.tcl flow/global_route.tcl flow/modes.tcl \
+$(FLOW)/global_route.stamp: $(FLOW)/shift_hold.odb $(SDC) flow/libraries.tcl flow/global_route.tcl flow/modes.tcl \
   flow/report_timing.tcl tools/tools.mk
 $(FLOW)/global_route.odb: $(FLOW)/global_route.stamp
 	$(LAYOUT) flow/global_route.tcl 2>&1 | tee $(FLOW)/global_route.log

@@ -2,7 +2,7 @@
 
 set corners {ss ff}
 source flow/libraries.tcl
-read_db $::env(FLOW_DIR)/cts.odb
+read_db $::env(FLOW_DIR)/shift_hold.odb
 set ::clock_tree_built 1
 source flow/modes.tcl
 source $platform/setRC.tcl
