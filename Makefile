@@ -120,11 +120,14 @@ handoff: $(FLOW)/final.gds
 	ls -l $(HANDOFF)
 
 # Sign-off from a clean checkout: every stage to GDS, the sign-off run, then the project's own checks on the
-# routed design.
+# routed design. Each runs even when one before it fails.
 signoff: $(FLOW)/final.gds
-	$(SIGNOFF) signoff/julgoldite_ilc.toml
-	$(MAKE) clock-report CLOCK_STAGE=final
-	python3 checks/slvt_share.py $(FLOW)/final.def
+	status=0; \
+	$(SIGNOFF) signoff/julgoldite_ilc.toml -D layout=$(FLOW) || status=1; \
+	$(MAKE) clock-report CLOCK_STAGE=final || status=1; \
+	python3 checks/slvt_share.py $(FLOW)/final.def || status=1; \
+	$(MAKE) routed-checks || status=1; \
+	exit $$status
 
 # pictures of the placed layout and its congestion
 $(FLOW)/picture.stamp: $(FLOW)/placed.odb flow/picture.tcl tools/tools.mk
