@@ -30,11 +30,10 @@ set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring -max 2000 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
-# Scan pins carry no function outside shift, so here they keep only a bound, at the fabric clock's period.
+# Scan inputs carry no function outside shift, so here they keep only a bound, at the fabric clock's period. The
+# scan outputs need none, because the gate at each one holds it at 0 while test_mode is low.
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports scan_in*]
-set_max_delay 888.9 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -from [get_ports scan_in*]
-set_false_path -hold -to [get_ports scan_out*]
 
 source $constraints/asynchronous.sdc
 source $constraints/crossings.sdc
