@@ -12,7 +12,7 @@ RTL ?= rtl/ilc_pkg.sv $(filter-out rtl/ilc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := $(sort $(wildcard constraints/*.sdc))
 MODES := func shift capture
 
-.PHONY: synth floorplan global place cts shift-hold clock-report global-route route gds handoff signoff ci-flow \
+.PHONY: synth floorplan global place cts shift-hold clock-report global-route route gds picture-routed handoff signoff ci-flow \
   equivalence floorplan-check model test FORCE
 
 synth: $(FLOW)/synth.v
@@ -25,6 +25,7 @@ clock-report: $(FLOW)/clock/report.txt
 global-route: $(FLOW)/global_route.odb
 route: $(FLOW)/final.def
 gds: $(FLOW)/final.gds
+picture-routed: $(FLOW)/final.png
 
 # protocol models, outside CI
 model:
@@ -133,6 +134,11 @@ signoff: $(FLOW)/final.gds
 $(FLOW)/picture.stamp: $(FLOW)/placed.odb flow/picture.tcl tools/tools.mk
 $(FLOW)/placed.png: $(FLOW)/picture.stamp
 	$(PICTURE) flow/picture.tcl 2>&1 | tee $(FLOW)/picture.log
+
+# picture of the routed layout: its clock trees over the SRAMs
+$(FLOW)/picture_routed.stamp: $(FLOW)/final.def flow/picture_routed.tcl tools/tools.mk
+$(FLOW)/final.png: $(FLOW)/picture_routed.stamp
+	$(PICTURE) flow/picture_routed.tcl 2>&1 | tee $(FLOW)/picture_routed.log
 
 # the checks that CI runs on the globally placed design: what every mode leaves untimed is listed and fails
 $(FLOW)/modes.stamp: $(FLOW)/global.odb $(SDC) flow/libraries.tcl flow/check_modes.tcl tools/tools.mk
