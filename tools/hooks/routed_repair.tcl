@@ -2,5 +2,5 @@
 
 # laypnr repairs in rounds, routes and extracts again after each and undoes a round that loses. finish_route
 # then mends the markers that the last round left.
-repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin 5
+repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin 10
 finish_route
