@@ -69,13 +69,20 @@ foreach clock [all_clocks] {
 
 # The OCC control registers count PLL edges next to their gate and talk to nothing behind it, yet the tree
 # builder balances them against the whole tree with a chain of some fifteen buffers, whose variation breaks
-# hold between them. They go back onto the clock port, and the chain goes.
-foreach inst [$block getInsts] {
-  if {[regexp {^u_(f|m)clk_occ\.} [$inst getName] -> domain] && [string match DFF* [[$inst getMaster] getName]]} {
-    set pin [$inst findITerm CLK]
-    $pin disconnect
-    $pin connect [$block findNet ${domain}clk]
+# hold between them. They go back to the clock port, behind one buffer of their own, and the chain goes. The
+# port then meets the gate and a buffer, as a clock port must.
+foreach domain {f m} {
+  set clock_pins {}
+  foreach inst [$block getInsts] {
+    if {[string match u_${domain}clk_occ.* [$inst getName]] && [string match DFF* [[$inst getMaster] getName]]} {
+      set pin [$inst findITerm CLK]
+      $pin disconnect
+      $pin connect [$block findNet ${domain}clk]
+      lappend clock_pins [get_pins "[$inst getName]/CLK"]
+    }
   }
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $clock_pins -buffer_name ${domain}clk_occ_buffer \
+    -net_name ${domain}clk_occ
 }
 set idle 1
 while {$idle} {

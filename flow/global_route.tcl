@@ -17,6 +17,44 @@ source flow/report_timing.tcl
 
 # Repair on the routed estimates; the routes follow each change.
 global_route -start_incremental
+
+# scan_en is held by case analysis in every mode, so repair sees no slew on its tree, and the placement estimate
+# put its long nets at a third of their routed slew (0.15 against 0.53 ns at one scan flop). The tree to every
+# scan flop and clock gate is repaired here with the case lifted and a margin for extraction, and then kept
+# from the resizing that follows.
+proc scan_enable_cells {} {
+  set cells {}
+  set pending [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {[$pin isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend cells $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $cells
+}
+foreach cell [scan_enable_cells] {
+  $cell setDoNotTouch 0
+}
+foreach mode {func capture} {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
+repair_design -slew_margin 10
+foreach mode {func capture} {
+  set_mode $mode
+  set_case_analysis 0 [get_ports scan_en]
+}
+set_mode func
+set cells [scan_enable_cells]
+foreach cell $cells {
+  $cell setDoNotTouch 1
+}
+puts "scan enable tree: [llength $cells] buffers and inverters kept"
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 repair_design

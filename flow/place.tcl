@@ -32,31 +32,45 @@ foreach port [get_ports -filter "direction == input"] {
 }
 puts "input port buffers: $buffered added, [llength [get_ports -filter "direction == input"]] inputs"
 
+# Every output leaves through a buffer or an inverter. Where logic drives one, a buffer at the pin takes the
+# port, and the logic keeps the net with its other loads.
+set output_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set core [$block getCoreArea]
+set buffered 0
+foreach port [get_ports -filter "direction == output"] {
+  set term [$block findBTerm [get_full_name $port]]
+  set net [$term getNet]
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    }
+  }
+  if {$driver eq "" || [regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set inner [odb::dbNet_create $block port_logic_$buffered]
+  foreach pin [$net getITerms] {
+    $pin disconnect
+    $pin connect $inner
+  }
+  set buffer [odb::dbInst_create $block $output_buffer port_output_buffer_$buffered]
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
+  set pin_box [$term getBBox]
+  set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax] - [$output_buffer getWidth])}]
+  set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - [$output_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  incr buffered
+}
+global_connect
+puts "output port buffers: $buffered added"
+
 # slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
-
-# scan_en is held by case analysis in every mode, so timing sees no slew on its tree, and the sizing of later
-# stages shrank its buffers until clock gates saw 0.48 ns at their SE pins. Its tree to every scan flop and
-# clock gate is repaired with the case lifted, and then kept as it is.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-set pending [list [[$block findBTerm scan_en] getNet]]
-set kept 0
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  foreach pin [$net getITerms] {
-    set inst [$pin getInst]
-    if {[$pin isOutputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    $inst setDoNotTouch 1
-    incr kept
-    lappend pending [[$inst findITerm Y] getNet]
-  }
-}
-puts "scan enable tree: $kept buffers and inverters kept"
 
 # setup repair with ideal clocks, then a legal placement
 repair_timing -setup
