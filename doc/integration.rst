@@ -2,10 +2,10 @@
 Julgoldite-ILC integration notes
 ===================================
 
-Julgoldite-ILC is delivered as one hard block for the SoC top. It is a 2:1 rectangle of about 233 by 117 um of
-core, with the fabric pins on the north edge, the channel pins on the south edge, and the ring, clock, reset and
-test pins on the west edge. The east edge has no pins. The block routes its signals on M1 to M7 and carries its
-power straps on M8 and M9. This note lists what the chip has to provide and connect. The behaviour at the pins is
+Julgoldite-ILC is delivered as one hard block for the SoC top. Its die is a 2:1 rectangle of 318.6 by 159.3 um,
+with the fabric pins on the north edge, the channel pins on the south edge, and the ring, clock, reset and test
+pins on the west edge. The east edge has no pins. The block routes its signals on M1 to M7 and carries its power
+straps on M7, M8 and M9, with its supply pins on M9. This note lists what the chip has to provide and connect. The behaviour at the pins is
 specified in the interface document (*Julgoldite-ILC interface*).
 
 Clocks
@@ -129,8 +129,9 @@ not tested at speed, because only one fast domain fires per pattern.
 Power
 =====
 
-The block's grid has M1 and M2 rails and straps on M8 and M9, and it is fed at points that stand for the chip's
-bumps. The block keeps its static IR drop within 3% on each rail, counting each SRAM at 3 mW. That is the block's
+The block's grid has M1 and M2 rails, sparse straps on M7 and straps on M8 and M9, and it is fed at points that
+stand for the chip's bumps: a 16 um supply pin on M9 every 50 um for each net. The M7 straps carry the rails up
+to M8, because the router's grid builder could not join the M2 rails to M9 directly. The block keeps its static IR drop within 3% on each rail, counting each SRAM at 3 mW. That is the block's
 share, and the drop of the chip's grid adds to it. The 3 mW per SRAM rests on a typical-only SRAM model and is
 an estimate.
 
@@ -189,6 +190,10 @@ step and their versions. All results go to ``build/``, which is not committed.
        output may be unknown after the resets.
    * - ``make scan-flush``
      - A pattern shifted through all 16 scan chains of the globally placed netlist (or ``SCAN_NETLIST``).
+   * - ``make routed-checks``
+     - The OCC pulse check, the scan flush and the four-state check on the routed netlist.
+   * - ``make picture-routed``
+     - A picture of the routed layout's clock trees over the SRAMs.
    * - ``make model``
      - The protocol models, with the expected verdict of each fixed and unfixed model.
    * - ``make test``
@@ -198,4 +203,5 @@ step and their versions. All results go to ``build/``, which is not committed.
    * - ``make signoff``
      - Every level rebuilt from a clean checkout to GDS, then the sign-off run and the project's own checks.
 
-The targets for routing and the hand-off views follow the placement stages as they are added.
+``make route`` and ``make gds`` give the routed database and the GDS, and ``make clock-report
+CLOCK_STAGE=final`` measures the clock trees on the extracted wires.

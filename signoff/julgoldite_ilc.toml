@@ -59,13 +59,11 @@ from = ["u_bank*.write_copy_gray", "u_bank*.write_fabric_gray", "u_channel*.flus
   "u_station.station_request", "u_station.unit_acknowledge"]
 reason = "Gray-coded FIFO and ring pointers, the flush level and the four-phase handshake levels, each through ilc_sync"
 
-# Words held stable while their pointer or request crosses. The station's descriptor registers feed the message
-# mux directly, and the command valid register reaches a bank's error read-out in the netlist; both were found
-# by the crossing search and have the qualified structure.
+# Words held stable while their pointer or request crosses
 [[crossing]]
 scheme = "qualified"
 from = ["u_channel*.u_command_fifo.storage", "u_channel*.u_write_fifo.storage", "u_region.unit_message",
-  "u_station.station_message", "u_station.g_region*", "u_bank*.pair_error", "u_channel*.cmd_valid"]
+  "u_station.station_message", "u_bank*.pair_error"]
 reason = "FIFO words and per-entry error bits are read only behind the synchronized write pointer; handshake messages are held while request or acknowledge is high"
 
 # the reorder SRAM; the kit ships a typical view only and a model with other pins
