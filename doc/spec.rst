@@ -646,7 +646,7 @@ chip's bumps. Each SRAM counts at 3 mW, 24 mW for the eight, and the static drop
 rail. The chip's grid drop adds to the block's, and the 3% is the block's share of the chip budget.
 
 As built, the grid also has sparse M7 straps (0.544 um every 12 um) that carry the M2 rails up to M8. Stacks from
-M2 straight to the M9 straps failed in the router's grid builder, so M7 gives up about 5% of its tracks to the
+M2 straight to the M9 straps failed in the router's grid builder, so M7 gives up about 9% of its tracks to the
 supply. The supply pins are 16 um pads on M9, one every 50 um for each net, the two nets staggered by 25 um.
 
 Verification
