@@ -95,9 +95,14 @@ $(FLOW)/global_route.odb: $(FLOW)/global_route.stamp
 
 # detailed routing and fillers
 $(FLOW)/route.stamp: $(FLOW)/global_route.odb $(SDC) flow/libraries.tcl flow/detail_route.tcl flow/modes.tcl \
-  tools/tools.mk $(wildcard tools/hooks/*.tcl)
-$(FLOW)/final.def: $(FLOW)/route.stamp
+  flow/sram_pin_strips.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl)
+$(FLOW)/routed.odb: $(FLOW)/route.stamp
 	$(LAYOUT) flow/detail_route.tcl 2>&1 | tee $(FLOW)/detail_route.log
+
+# hold in scan shift on the routed wires, mended as an ECO where it is short
+$(FLOW)/eco.stamp: $(FLOW)/routed.odb $(SDC) flow/libraries.tcl flow/eco.tcl flow/sram_pin_strips.tcl tools/tools.mk
+$(FLOW)/final.def: $(FLOW)/eco.stamp
+	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(FLOW)/eco.log
 
 # GDS: the routed DEF merged with the kit's cell layouts
 $(FLOW)/gds.stamp: $(FLOW)/final.def flow/gds_merge.py tools/tools.mk

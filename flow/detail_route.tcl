@@ -8,28 +8,7 @@ source flow/modes.tcl
 source $platform/setRC.tcl
 set_thread_count 8
 
-# The SRAM's signal pins sit at its edge on M4, and its own M4 supply straps begin 24 nm inside them. A via
-# dropped onto a pin from above takes M4 enclosure that reaches the straps, so no V4 cut may stand over the
-# pin column, and the router enters each pin sideways on M4. The strips serve the router alone.
-set block [ord::get_db_block]
-set cut [[[ord::get_db] getTech] findLayer V4]
-set strip [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
-set strips {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set pin_box [[$inst findITerm rdata_out\[0\]] getBBox]
-  if {[$pin_box xMin] == [$box xMin]} {
-    set left [$box xMin]
-    set right [expr {[$box xMin] + $strip}]
-  } else {
-    set left [expr {[$box xMax] - $strip}]
-    set right [$box xMax]
-  }
-  lappend strips [odb::dbObstruction_create $block $cut $left [$box yMin] $right [$box yMax]]
-}
+source flow/sram_pin_strips.tcl
 
 set route_options [expr {[info exists ::env(DETAIL_ROUTE_OPTIONS)] ? $::env(DETAIL_ROUTE_OPTIONS) : {}}]
 detailed_route -output_drc $::env(FLOW_DIR)/route_drc.rpt -verbose 1 {*}$route_options
@@ -63,6 +42,4 @@ set markers [regexp -all -line {^\s*violation type} [read $report]]
 close $report
 puts "router markers after fill: $markers"
 
-write_db $::env(FLOW_DIR)/final.odb
-write_def $::env(FLOW_DIR)/final.def
-write_verilog $::env(FLOW_DIR)/final.v
+write_db $::env(FLOW_DIR)/routed.odb
