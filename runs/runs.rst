@@ -13,12 +13,15 @@ Run                    Commit   Stage reached       fclk WNS  mclk WNS  TNS     
 `first tree`_          ebde221  clock tree          -76 ps    +9 ps     -1.2 ns  +5.8 ps   --        --     --
 `trees tuned`_         f293171  detailed route      +1.9 ps   +42 ps    0        +3.6 ps   0         1,680  23,187
 `first routed`_        3afc557  detailed route      -14.8 ps  --        --       -46.6 ps  --        0      --
+`port buffers`_        f284ff4  detailed route      +15.1 ps  --        --       -0.2 ps   0         0      --
+`scan enable tree`_    6ab98da  detailed route      +13.1 ps  --        --       -11.4 ps  0         0      --
+`shift hold ECO`_      e8d79d8  routed ECO          +13.1 ps  --        --       +4.1 ps   0         0      --
 =====================  =======  ==================  ========  ========  =======  ========  ========  =====  ======
 
 Area is the synthesized cell area with the eight SRAMs, in um2. Overflow is the router's global-route overflow
 at placement, or at the global route once there is one. Behind the tree, WNS and hold are those of the global
-route, and DRC is the count of the router's own markers after detailed routing. The first routed run gives the
-sign-off command's extracted figures instead: the worst setup slack of the functional mode at SS (one figure for
+route, and DRC is the count of the router's own markers after detailed routing. The routed runs from 3afc557 on give
+the sign-off command's extracted figures instead: the worst setup slack of the functional mode at SS (one figure for
 both fast clocks) and the worst hold of any mode.
 
 .. _first placement: placement.rst#first-placement
@@ -26,4 +29,7 @@ both fast clocks) and the worst hold of any mode.
 .. _first tree: clock_tree.rst#first-tree-run
 .. _trees tuned: clock_tree.rst#result
 .. _first routed: routed.rst
+.. _port buffers: closing.rst
+.. _scan enable tree: closing.rst
+.. _shift hold ECO: closing.rst
 
