@@ -130,7 +130,7 @@ Power
 =====
 
 The block's grid has M1 and M2 rails, sparse straps on M7 and straps on M8 and M9, and it is fed at points that
-stand for the chip's bumps: a 16 um supply pin on M9 every 50 um for each net. The M7 straps carry the rails up
+stand for the chip's bumps: a 16 um supply pin on M9 every 40 um for each net. The M7 straps carry the rails up
 to M8, because the router's grid builder could not join the M2 rails to M9 directly. The block keeps its static IR drop within 3% on each rail, counting each SRAM at 3 mW. That is the block's
 share, and the drop of the chip's grid adds to it. The 3 mW per SRAM rests on a typical-only SRAM model and is
 an estimate.

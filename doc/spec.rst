@@ -647,7 +647,7 @@ rail. The chip's grid drop adds to the block's, and the 3% is the block's share 
 
 As built, the grid also has sparse M7 straps (0.544 um every 12 um) that carry the M2 rails up to M8. Stacks from
 M2 straight to the M9 straps failed in the router's grid builder, so M7 gives up about 9% of its tracks to the
-supply. The supply pins are 16 um pads on M9, one every 50 um for each net, the two nets staggered by 25 um.
+supply. The supply pins are 16 um pads on M9, one every 40 um for each net, the two nets staggered by 20 um.
 
 Verification
 ============

@@ -37,18 +37,20 @@ foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend columns [list [$box xMin] [$box xMax]]
+        lappend columns [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
       }
     }
   }
   dict set strap_columns $name $columns
 }
 
-# Bumps: each net has a 16 um pad every 50 um, the two nets staggered by 25 um. The supply pins are the M9
-# straps under each pad, where the package feeds the grid.
+# Bumps: each net has a 16 um pad every 40 um, the two nets staggered by 20 um, and the array is centered on
+# the core. The supply pins are the M9 straps under each pad, where the package feeds the grid, cut to the
+# straps' ends in the edge rows. At 50 um, with the array starting 25 um and 50 um inside the core, the west band
+# with the clock roots had no ground bump within 34 um and dropped 4.3% on VSS.
 set pad [expr {round(8.0 * $dbu)}]
-set bump_pitch [expr {round(50.0 * $dbu)}]
-foreach {name offset} {VDD 25.0 VSS 50.0} {
+set bump_pitch [expr {round(40.0 * $dbu)}]
+foreach {name offset} {VDD 15.0 VSS 35.0} {
   set net [$block findNet $name]
   set term [odb::dbBTerm_create $net $name]
   $term setSigType [expr {$name eq "VDD" ? "POWER" : "GROUND"}]
@@ -56,11 +58,11 @@ foreach {name offset} {VDD 25.0 VSS 50.0} {
   for {set x [expr {[$core xMin] + round($offset * $dbu)}]} {$x + $pad <= [$core xMax]} {incr x $bump_pitch} {
     for {set y [expr {[$core yMin] + round($offset * $dbu)}]} {$y + $pad <= [$core yMax]} {incr y $bump_pitch} {
       foreach column [dict get $strap_columns $name] {
-        lassign $column left right
-        if {$right > $x - $pad && $left < $x + $pad} {
+        lassign $column left right bottom top
+        if {$right > $x - $pad && $left < $x + $pad && $top > $y - $pad && $bottom < $y + $pad} {
           set pin [odb::dbBPin_create $term]
-          odb::dbBox_create $pin [$tech findLayer M9] [expr {max($left, $x - $pad)}] [expr {$y - $pad}] \
-            [expr {min($right, $x + $pad)}] [expr {$y + $pad}]
+          odb::dbBox_create $pin [$tech findLayer M9] [expr {max($left, $x - $pad)}] [expr {max($bottom, $y - $pad)}] \
+            [expr {min($right, $x + $pad)}] [expr {min($top, $y + $pad)}]
           $pin setPlacementStatus FIRM
         }
       }
