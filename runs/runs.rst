@@ -16,13 +16,22 @@ Run                    Commit   Stage reached       fclk WNS  mclk WNS  TNS     
 `port buffers`_        f284ff4  detailed route      +15.1 ps  --        --       -0.2 ps   0         0      --
 `scan enable tree`_    6ab98da  detailed route      +13.1 ps  --        --       -11.4 ps  0         0      --
 `shift hold ECO`_      e8d79d8  routed ECO          +13.1 ps  --        --       +4.1 ps   0         0      --
+`first whole run`_     37d7f33  whole sign-off      +18.5 ps  --        --       -47.6 ps  --        --     --
+`second whole run`_    6ab98da  whole sign-off      +13.1 ps  --        --       -11.4 ps  --        4      --
 =====================  =======  ==================  ========  ========  =======  ========  ========  =====  ======
 
 Area is the synthesized cell area with the eight SRAMs, in um2. Overflow is the router's global-route overflow
 at placement, or at the global route once there is one. Behind the tree, WNS and hold are those of the global
 route, and DRC is the count of the router's own markers after detailed routing. The routed runs from 3afc557 on give
 the sign-off command's extracted figures instead: the worst setup slack of the functional mode at SS (one figure for
-both fast clocks) and the worst hold of any mode.
+both fast clocks) and the worst hold of any mode, and for the whole sign-off runs DRC is the count of the deck's
+markers beyond the rules that stock blocks break too (the first whole run did not reach the deck).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 134bc1d. The runs from 3afc557 on, both whole sign-off runs included, used that RTL
+on a die of 318.6 by 159.3 um. Later RTL changes need a reason from a report, a review or a failing test.
 
 .. _first placement: placement.rst#first-placement
 .. _pipelined requests: placement.rst#pipelined-requests
@@ -32,4 +41,6 @@ both fast clocks) and the worst hold of any mode.
 .. _port buffers: closing.rst
 .. _scan enable tree: closing.rst
 .. _shift hold ECO: closing.rst
+.. _first whole run: signoff.rst#first-whole-run-layout-of-37d7f33
+.. _second whole run: signoff.rst#second-whole-run-layout-of-6ab98da
 
