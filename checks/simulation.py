@@ -86,7 +86,7 @@ def simulate(template, file_list, top, plusargs, folder, timeout):
         try:
             return run.wait(timeout=timeout), None
         except subprocess.TimeoutExpired:
-            # The simulator may have started helpers of its own, so its whole process group goes.
+            # The simulator may have started child processes, so its whole process group goes.
             os.killpg(run.pid, signal.SIGKILL)
             run.wait()
             return None, f"simulation stopped after the time-out of {timeout} s, see {log_name}"

@@ -65,9 +65,8 @@ Second whole run, layout of 6ab98da
 
 The second whole run judged the routed layout of 6ab98da from a copy of its files
 (``signoff run signoff/julgoldite_ilc.toml -D layout=<copy> -j 3 --record``), with nothing else of the sign-off
-command beside it. By 3 hours 11 minutes every check but clocks, sdc, constrained, exceptions, goals and record
-had reported; the exception audit of shift mode at SS was still running after 68 minutes, and the record was
-written before the run ended. The layout has the scan reorder fix, the test-mode gates on the scan outputs,
+command beside it. It took 4 hours 45 minutes, most of it in the exception audit of shift mode at SS
+(about 3 hours on one core), and wrote its figures to ``runs/signoff.csv``. The layout has the scan reorder fix, the test-mode gates on the scan outputs,
 buffers at every switching port, a scan enable tree repaired on routed estimates and the hold repair in shift
 (``closing.rst``)::
 
@@ -77,7 +76,10 @@ buffers at every switching port, a scan enable tree repaired on routed estimates
   FAIL  ir         drop/VSS: 4.3249 % (at most 3), 30.3 mV at clkbuf_leaf_9__040960_ (22.734, 79.38)
   OPEN  slack      hold/shift/SS -0.009178 ns, scan_in[4] to u_port0.g_slot[0].data_held[1]/SI; FF -0.011376 ns
   FAIL  drc        rule/M6.W.2: 1 at (209.05, 90.32); rule/V6.S.1-2-3: 3 at (209.05, 89.56)
-  not reported yet: clocks, sdc, constrained, exceptions, goals, record
+  FAIL  clocks     slew/func/TT: 82.141 ps (at most 60), u_channel0.u_write_fifo.u_write_gray_sync.first_stage[3]/CLK;
+                   29 of 40446 pins over (the same in shift and capture)
+  PASS  exceptions, constrained, sdc, goals (4 of 4)
+  SIGNOFF FAIL julgoldite_ilc (not signed off): 23 passed; failed: crossings, ir, drc, clocks; open: slack
 
 .. list-table:: Figures of the run
    :header-rows: 1
@@ -91,7 +93,9 @@ buffers at every switching port, a scan enable tree repaired on routed estimates
    * - hold slack, shift, SS / FF
      - -9.2 ps / -11.4 ps
    * - power on the workload run (typical corner)
-     - 122.3 mW by the trial layout's power check, of it 72.4 mW in the SRAM views
+     - 122.3 mW, of it 72.4 mW in the SRAM views and 14.2 mW in the clock trees
+   * - clock pin slew at TT, worst
+     - 82.1 ps (limit 60), 29 pins
    * - DRC markers beyond the stock rules
      - 4 (105,185 in stock rules, not judged)
 
@@ -130,6 +134,9 @@ M2.A.1 markers that the first run's windows showed did not come back on this lay
 puts delay cells on them on the routed database, and the slack check on that layout gave +13.5 ps at SS and
 +4.7 ps at FF in shift (``signoff run --only slack,electrical``, ``closing.rst``). The whole run has not been
 repeated on that layout.
+
+*Clock slew.* 29 clock pins, the worst a synchronizer stage of channel 0's write FIFO, see 82.1 ps at the typical
+corner against the kit's 60 ps. The cause has not been read from the tree yet.
 
 *Crossings.* The qualified entry still named ``u_station.g_region*`` and ``u_channel*.cmd_valid``, which only the
 miswired netlist of the first run showed as crossing sources, and the check failed for names that match nothing.
