@@ -101,9 +101,11 @@ while {$idle} {
   }
 }
 
-# Each SRAM clock pin joins the net of the nearest register of its own clock, among the nets that the net it
-# left reaches through buffers and inverters alone. So a net behind a clock gate never qualifies, and one
-# behind an odd count of inverters neither.
+# Each SRAM clock pin is driven at the level of the nearest register of its own clock, among the nets that the
+# net it left reaches through buffers and inverters alone. So a net behind a clock gate never qualifies, and one
+# behind an odd count of inverters neither. The pin gets a twin of that register's leaf buffer, fed from the
+# same net and placed beside the pin. Hung on the leaf net itself, the pin's wire slowed the edge at that leaf's
+# other registers to 82 ps at TT, against the 60 ps limit on clock pins.
 proc tree_registers {root} {
   set registers {}
   set pending [list $root 0]
@@ -131,6 +133,7 @@ proc tree_registers {root} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set registers {}
+set twin_count 0
 foreach {pin root} $macro_clocks {
   if {![dict exists $registers $root]} {
     dict set registers $root [tree_registers $root]
@@ -151,11 +154,31 @@ foreach {pin root} $macro_clocks {
       lassign [list $net $arrival $distance $register] best best_arrival best_distance neighbour
     }
   }
-  $pin connect $best
-  puts [format "SRAM clock %s/%s beside %s, %.1f um away, %.1f ps" [[$pin getInst] getName] \
-    [[$pin getMTerm] getName] [$neighbour getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] \
-    $best_arrival]
+  set leaf NULL
+  foreach term [$best getITerms] {
+    if {[$term isOutputSignal]} {
+      set leaf [$term getInst]
+    }
+  }
+  set sram_name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  if {$leaf ne "NULL" && [string match BUF* [[$leaf getMaster] getName]]} {
+    set twin [odb::dbInst_create $block [$leaf getMaster] "sram_clock_buffer_[incr twin_count]"]
+    set twin_net [odb::dbNet_create $block "[$twin getName]_net"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    $pin connect $twin_net
+    $twin setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $twin setPlacementStatus PLACED
+    set driver "[$twin getName], a twin of [$leaf getName]"
+  } else {
+    $pin connect $best
+    set driver [$best getName]
+  }
+  puts [format "SRAM clock %s beside %s, %.1f um away, %.1f ps, driven by %s" $sram_name [$neighbour getName] \
+    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] $best_arrival $driver]
 }
+global_connect
 
 source flow/scan_reorder.tcl
 

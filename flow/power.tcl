@@ -27,7 +27,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name sram -voltage_domains Core -macro -cells fakeregfile_128x64 -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 1.32 -pitch 2.88 -offset 2
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8}
+# Each stack from an M5 strap to an M8 strap is held to six rows of cuts at 80 nm. The generator's own array
+# spans the whole 1.6 um of the M8 strap, which leaves an M6 shape taller than the 0.64 um that a horizontal M6
+# wire may be and puts the V6 cuts 34 nm apart, where 45 are required.
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 pdngen -dont_add_pins
 
 set tech [[ord::get_db] getTech]
