@@ -103,9 +103,12 @@ while {$idle} {
 
 # Each SRAM clock pin is driven at the level of the nearest register of its own clock, among the nets that the
 # net it left reaches through buffers and inverters alone. So a net behind a clock gate never qualifies, and one
-# behind an odd count of inverters neither. The pin gets a twin of that register's leaf buffer, fed from the
-# same net and placed beside the pin. Hung on the leaf net itself, the pin's wire slowed the edge at that leaf's
-# other registers to 82 ps at TT, against the 60 ps limit on clock pins.
+# behind an odd count of inverters neither. The read clock pins find such a register within some 13 um and join
+# its leaf net. The nearest ungated mclk registers lie 38 to 70 um from the write clock pins, and hung on their
+# leaf net that wire slowed the edge at the leaf's other registers to 82 ps at TT, against the 60 ps limit on
+# clock pins. A pin that far gets a twin of the leaf buffer instead, fed from the same net and placed beside it.
+# The read clocks stay on the leaf itself, since a twin launched the SRAM read data later and the read
+# path into the merge then missed setup by 17 ps.
 proc tree_registers {root} {
   set registers {}
   set pending [list $root 0]
@@ -161,7 +164,8 @@ foreach {pin root} $macro_clocks {
     }
   }
   set sram_name [[$pin getInst] getName]/[[$pin getMTerm] getName]
-  if {$leaf ne "NULL" && [string match BUF* [[$leaf getMaster] getName]]} {
+  set far [expr {$best_distance > 15 * [$block getDbUnitsPerMicron]}]
+  if {$far && $leaf ne "NULL" && [string match BUF* [[$leaf getMaster] getName]]} {
     set twin [odb::dbInst_create $block [$leaf getMaster] "sram_clock_buffer_[incr twin_count]"]
     set twin_net [odb::dbNet_create $block "[$twin getName]_net"]
     $twin_net setSigType CLOCK

@@ -25,12 +25,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # each net carry its 3 mW. They keep 2 um from both long edges, so that the signal pins along one edge have
 # M5 free to leave by, and M5 to M7 over the body stay open for the buses that cross the SRAM row.
 define_pdn_grid -name sram -voltage_domains Core -macro -cells fakeregfile_128x64 -grid_over_boundary
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 1.32 -pitch 2.88 -offset 2
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 1.224 -pitch 2.88 -offset 2
 add_pdn_connect -grid sram -layers {M4 M5}
-# Each stack from an M5 strap to an M8 strap is held to six rows of cuts at 80 nm. The generator's own array
-# spans the whole 1.6 um of the M8 strap, which leaves an M6 shape taller than the 0.64 um that a horizontal M6
-# wire may be and puts the V6 cuts 34 nm apart, where 45 are required.
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
+# Each stack from an M5 strap to an M8 strap is held to seven rows of cuts at 80 nm, three across. The
+# generator's own array spans the whole 1.6 um of the M8 strap, which leaves an M6 shape taller than the 0.64 um
+# that a horizontal M6 wire may be and puts the V6 cuts 34 nm apart, where 45 are required. The straps are
+# 0.216 um wide to take three columns: with one column of six cuts the SRAMs' drop on VDD rose from 2.2% to 4.0%.
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 7
 pdngen -dont_add_pins
 
 set tech [[ord::get_db] getTech]
