@@ -62,6 +62,12 @@ foreach scene [get_scenes] {
     if {[llength $points] <= 3 || [string match */SI [get_full_name $endpoint]]} {
       set entry $endpoint
     }
+
+    # The port buffers are kept as they stand, so a path that enters one takes its delay at the endpoint.
+    set entry_cell [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $entry]]]
+    if {$entry_cell ne "NULL" && [$entry_cell isDoNotTouch]} {
+      set entry $endpoint
+    }
     dict set targets [get_full_name $entry] [list $entry [get_property $path slack]]
   }
 }
