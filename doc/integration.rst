@@ -32,10 +32,12 @@ Clocks
      - Tester clock for scan shift and for the ring domain in capture. It may stop in functional mode.
 
 The four clocks are asynchronous to each other and the block assumes no phase relation between them. The PLL
-clocks go to the pins directly, because each fast clock passes through an OCC inside the block. The block's clock
-trees take at most 350 ps from each clock pin to the farthest flop or SRAM pin, with at most 80 ps of skew within
-``fclk`` and within ``mclk``. The chip's tree balances the fabric and channel logic on its side against the
-insertion delay given in the block's timing views.
+clocks go to the pins directly, because each fast clock passes through an OCC inside the block. The specification
+allows at most 350 ps from each clock pin to the farthest flop or SRAM pin, with at most 80 ps of skew within
+``fclk`` and within ``mclk``. The routed layout meets the skew limit and the insertion limit on ``mclk``, but its
+``fclk`` tree takes about 375 ps at SS (``README.rst`` gives the figure of the current layout). The chip's tree
+balances the fabric and channel logic on its side against the insertion delay given in the block's timing views,
+not against the limit.
 
 Resets
 ======

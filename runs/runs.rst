@@ -18,6 +18,9 @@ Run                    Commit   Stage reached       fclk WNS  mclk WNS  TNS     
 `shift hold ECO`_      e8d79d8  routed ECO          +13.1 ps  --        --       +4.1 ps   0         0      --
 `first whole run`_     37d7f33  whole sign-off      +18.5 ps  --        --       -47.6 ps  --        --     --
 `second whole run`_    6ab98da  whole sign-off      +13.1 ps  --        --       -11.4 ps  --        4      --
+`SRAM clock twins`_    9108781  layout sign-off     -16.9 ps  --        --       +2.0 ps   0         0      --
+`wide trunk wires`_    --       detailed route      --        --        --       --        0         2      --
+`SRAM grid straps`_    c6c6eb1  layout sign-off     +7.8 ps   --        --       +1.5 ps   0         2      --
 =====================  =======  ==================  ========  ========  =======  ========  ========  =====  ======
 
 Area is the synthesized cell area with the eight SRAMs, in um2. Overflow is the router's global-route overflow
@@ -25,7 +28,9 @@ at placement, or at the global route once there is one. Behind the tree, WNS and
 route, and DRC is the count of the router's own markers after detailed routing. The routed runs from 3afc557 on give
 the sign-off command's extracted figures instead: the worst setup slack of the functional mode at SS (one figure for
 both fast clocks) and the worst hold of any mode, and for the whole sign-off runs DRC is the count of the deck's
-markers beyond the rules that stock blocks break too (the first whole run did not reach the deck).
+markers beyond the rules that stock blocks break too (the first whole run did not reach the deck). A layout
+sign-off is ``signoff run --only`` with every check that reads the layout but ``exceptions``. The wide trunk wires
+were a trial on the tree of 9108781 that was not committed, and its DRC figure is the router's.
 
 RTL freeze
 ----------
@@ -43,4 +48,7 @@ on a die of 318.6 by 159.3 um. Later RTL changes need a reason from a report, a 
 .. _shift hold ECO: closing.rst
 .. _first whole run: signoff.rst#first-whole-run-layout-of-37d7f33
 .. _second whole run: signoff.rst#second-whole-run-layout-of-6ab98da
+.. _SRAM clock twins: grid_and_clock_pins.rst
+.. _wide trunk wires: grid_and_clock_pins.rst#causes-and-fixes
+.. _SRAM grid straps: grid_and_clock_pins.rst#results
 
