@@ -86,6 +86,34 @@ routed checks (OCC, flush, four-state)  3 of 3          3 of 3
 router markers after the ECO stage      0               0
 ======================================  ==============  ==============
 
+The run on c6c6eb1 (``signoff run signoff/julgoldite_ilc.toml -D layout=build/flow7 --only ... -j 4``, stopped
+at 1 hour 55 minutes) printed, before it was stopped::
+
+  PASS  size         2 of 2 items passed, 45 s
+  PASS  placement    4 of 4 items passed, 75 s
+  PASS  structure    7 of 7 items passed, 80 s
+  PASS  grid         7 of 7 items passed, 100 s
+  PASS  crossings    8 of 8 items passed, 319 s
+  PASS  lvs          7 of 7 items passed, 604 s
+  PASS  rtl          6 of 6 items passed, 791 s
+  PASS  macros       7 of 7 items passed, 1344 s
+  PASS  equiv        6 of 6 items passed, 1365 s
+  PASS  power        6 of 6 items passed, 1813 s
+  PASS  electrical   19 of 19 items passed, 2105 s
+  PASS  parasitics   3 of 3 items passed, 2105 s
+  FAIL  ir           2 of 3 items passed, 2107 s
+          fail pending/drop/VSS: nothing fails under the pending row julgoldite_ilc:ir:drop/VSS: remove the row
+  FAIL  slack        63 of 64 items passed, 2119 s
+          fail pending/hold/shift/*: nothing fails under the pending row julgoldite_ilc:slack:hold/shift/*: remove the row
+  PASS  corners      14 of 14 items passed, 2120 s
+  PASS  gatesim      24 of 24 items passed, 2973 s
+  PASS  routing      6 of 6 items passed, 3527 s
+  FAIL  drc          3 of 6 items passed, 3932 s
+          fail rule/M7.W.3: 2 of 'M7 horizontal width may not be an even integer multiple of its minimum width'
+
+The slack figures below are the worst slack lines of its reports (``timing/MODE/CORNER/setup.rpt`` and
+``hold.rpt``), and the IR figures the worst nodes of ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``.
+
 On c6c6eb1 the run passed size, placement, structure, grid, macros, crossings, rtl, equiv, lvs, parasitics,
 electrical, corners, power, gatesim, routing, slack and ir. Its only failing item beyond the rows of
 ``signoff/pending`` that it showed to be clear was M7.W.3. The worst setup slack was +7.8 ps (func and capture, SS),
