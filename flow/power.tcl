@@ -31,7 +31,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # generator's own array spans the whole 1.6 um of the M8 strap, which leaves an M6 shape taller than the 0.64 um
 # that a horizontal M6 wire may be and puts the V6 cuts 34 nm apart, where 45 are required. The straps are
 # 0.216 um wide to take three columns: with one column of six cuts the SRAMs' drop on VDD rose from 2.2% to 4.0%.
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 7
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 8 -max_columns 2
 pdngen -dont_add_pins
 
 set tech [[ord::get_db] getTech]
