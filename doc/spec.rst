@@ -10,8 +10,9 @@ while traffic to it continues.
 
 A request is mapped through one of eight region descriptors, cut at granule boundaries into per-channel
 fragments, and sent to the channels. Read data come back into a reorder buffer banked by channel and are returned
-to the fabric in AXI order. The block is built as one flat level on ASAP7, with about 55,000 placed instances and
-eight SRAM macros.
+to the fabric in AXI order. The block is built as one flat level on ASAP7 with eight SRAM macros. The requirement
+first expected about 50,000 placed instances and the plan about 55,000 (section *Area and core size*); the layout of
+c6c6eb1 measures 157,009 placed instances, from 122,784 synthesized cells at ``OUTSTANDING_READS`` = 16.
 
 The behaviour at the ports and registers is specified in the interface document (*Julgoldite-ILC interface*).
 This document explains how the block produces it, and derives the main sizes and margins.
@@ -604,10 +605,213 @@ about 149,000 instances with taps and repair buffers. The estimate above missed 
 by the eight-beat channel write FIFOs (four beats gave 0.85 write beats per cycle), the merge's read-ahead queues
 that keep the return latency within 11 cycles, and the pipelining of the request side for the fabric clock. The
 logic grew far more, to about 78,000 cells. Each channel's write mover selects 144 bits out of both ports' 16-beat
-buffers and each merge lane selects among its tracker entries, which accounts for part of it; a count by unit has not
-been made, because synthesis runs flat. The
-design is not cut down to the planned count. ``OUTSTANDING_READS`` stays at 16, because 12 gives only 0.81 read
-beats per cycle.
+buffers and each merge lane selects among its tracker entries, which accounts for part of it; the count by unit
+below shows how much. The design is not cut down to the planned count. ``OUTSTANDING_READS`` stays at 16, because
+12 gives only 0.81 read beats per cycle.
+
+The table below counts the design as built by unit. It comes from ``checks/unit_size.py``, run on the synthesized
+netlist and on the routed netlist of the layout of c6c6eb1 (``make route`` on that commit), both from the frozen RTL
+at ``OUTSTANDING_READS`` = 16. Synthesis runs flat and keeps the names of the registers, the clock gates and the
+cells the RTL instantiates, so a cell's unit is the first component of its instance name (``u_port0`` in
+``u_port0.g_slot[4].data_held[14]``). The other 82,129 synthesized cells have names like ``_123_``. The script gives
+such a cell to the unit whose named cells its outputs reach, through other unnamed cells and through the layout's
+buffers. A cell whose outputs reach several units counts as shared, and the three largest shared sets have rows of
+their own. The cells that the layout adds are counted by kind. Areas are the Liberty areas of the slow-corner files
+that ``flow/libraries.tcl`` reads, and the SRAMs (280.9 um\ :sup:`2` each) and the physical-only cells count at
+their LEF sizes. Each row sums the script's rows for the units named; logic cells include the 203 clock gates, and
+the registers are the same 40,446 in both netlists. The 157,009 placed instances are the count of
+``checks/slvt_share.py`` on the routed DEF: its 311,791 components without the 68,716 fillers, 80,060 decaps and
+6,006 taps and edge cells, which the netlist counts alike.
+
+.. list-table:: Measured size by unit
+   :header-rows: 1
+   :widths: 34 12 10 11 11 14 8
+
+   * - Unit
+     - Flops planned
+     - Registers
+     - Logic cells, synthesized
+     - Logic cells, routed
+     - Cell area, routed, um\ :sup:`2`
+     - Share of placed
+   * - Fabric ports ``u_port0``, ``u_port1``
+     - about 12,000
+     - 12,670
+     - 6,460
+     - 6,086
+     - 5,256.6
+     - 11.9%
+   * - Merge ``u_merge_xbar``
+     - 1,024
+     - 6,590
+     - 8,621
+     - 8,106
+     - 3,281.2
+     - 9.4%
+   * - Shared by the merge and the fabric ports
+     -
+     -
+     - 3,358
+     - 3,258
+     - 388.0
+     - 2.1%
+   * - Read trackers ``u_read_tracker0``, ``u_read_tracker1``
+     - about 2,600
+     - 2,192
+     - 6,325
+     - 5,973
+     - 1,442.2
+     - 5.2%
+   * - Shared by the merge and the read trackers
+     -
+     -
+     - 5,962
+     - 5,090
+     - 431.7
+     - 3.2%
+   * - Channels ``u_channel0`` to ``u_channel3``
+     - about 4,200
+     - 7,392
+     - 13,291
+     - 12,865
+     - 4,361.9
+     - 12.9%
+   * - Write movers ``u_write_mover0`` to ``u_write_mover3``
+     - in the 5,200
+     - 3,048
+     - 6,305
+     - 6,074
+     - 1,892.6
+     - 5.8%
+   * - Shared by the four write movers
+     -
+     -
+     - 5,784
+     - 5,546
+     - 771.0
+     - 3.5%
+   * - Request maps ``u_map0``, ``u_map1``
+     - in the 5,200
+     - 1,680
+     - 9,770
+     - 9,308
+     - 1,662.6
+     - 7.0%
+   * - Region unit ``u_region`` and station ``u_station``
+     - about 1,400
+     - 2,375
+     - 5,008
+     - 4,807
+     - 1,417.9
+     - 4.6%
+   * - Migration ``u_migration``
+     - 2,048 and part of the 5,200
+     - 2,326
+     - 936
+     - 882
+     - 939.5
+     - 2.0%
+   * - Reorder banks ``u_bank0`` to ``u_bank3``
+     - in the 5,200
+     - 1,084
+     - 5,266
+     - 5,638
+     - 904.9 and 8 SRAMs 2,247.2
+     - 4.3%
+   * - ``u_request_xbar``, ``u_issue0``/``1``, ``u_write_tracker0``/``1``
+     - in the 5,200
+     - 1,064
+     - 2,063
+     - 1,947
+     - 613.2
+     - 1.9%
+   * - OCCs, reset synchronizers, ``rclk`` mux, top-level registers
+     - in the 5,200
+     - 25
+     - 35
+     - 45
+     - 12.0
+     - 0.0%
+   * - Shared by other sets of units
+     -
+     -
+     - 3,154
+     - 2,784
+     - 225.8
+     - 1.8%
+   * - Clock tree
+     -
+     -
+     -
+     - 2,760
+     - 621.8
+     - 1.8%
+   * - Timing repair (rebuffering, remapped gates, slew)
+     -
+     -
+     -
+     - 26,459
+     - 2,053.7
+     - 16.9%
+   * - Hold buffers
+     -
+     -
+     -
+     - 7,770
+     - 531.3
+     - 4.9%
+   * - Port buffers and scan-out gates
+     -
+     -
+     -
+     - 1,157
+     - 134.6
+     - 0.7%
+   * - Cells and macros
+     - about 28,500
+     - 40,446
+     - 82,338
+     - 116,555
+     - 26,942.7 and 8 SRAMs 2,247.2
+     - 100%
+   * - Taps, edge cells, fillers and decaps (physical only)
+     -
+     -
+     -
+     - 154,782
+     - 16,214.7
+     -
+
+Synthesis thus gives 40,446 registers, 82,338 logic cells and eight SRAMs, 122,792 instances and 20,995.8
+um\ :sup:`2` of cells (23,243 um\ :sup:`2` with the SRAMs). The layout adds 38,146 cells of its own, its repair
+removes or remaps 4,466 of the unnamed synthesized cells, and each load of a tie cell gets its own (537 more), which
+makes 157,009 placed instances and 26,942.7 um\ :sup:`2` of cells.
+
+The registers grew from about 28,500 to 40,446. The fabric ports (12,670 against about 12,000) and the read trackers
+(2,192 against about 2,600) hold what was planned. The merge holds 6,590 against the 1,024 of its lanes: 4,096 are
+the four-entry queues of low halves that each of the eight lanes reads ahead, 1,024 the two ports' R output queues
+and 640 the copy path. The channels hold 7,392 against about 4,200, of which 4,608 are the eight-beat write FIFOs.
+The region unit and the station hold 2,375 against about 1,400, because each keeps its own copy of the eight
+descriptors and the region unit a decoded form besides. The units planned together at about 5,200 (maps, write
+movers, banks, request crossbar, issue, write trackers, synchronizers and the migration beyond its 2,048-bit chunk
+buffer) hold 7,179, of which the write movers' staging takes 3,048.
+
+The logic grew far more than the registers: 82,338 synthesized cells against about 26,500 in the plan's 55,000
+instances besides the flops, two logic cells per register where the plan had one. Three groups make up more than
+half of it: the merge with the logic it shares with the ports and the read trackers (17,941 cells), the channels
+(13,291), and the write movers with their shared select from the port buffers (12,089). The request maps have 9,770
+cells for 1,680 registers, about six per register, for the match against eight regions and the stripe arithmetic of
+two lanes each. The fabric ports, mostly buffer flops, have 6,460. In the layout, timing repair adds 26,459 cells,
+16.9% of the placed instances, the largest single item, and the hold buffers come to 7,770 against the 1,200 of the
+estimate, whose basis the next paragraph gives.
+
+The merge is far larger than its function needs on its face. It assembles two 128-bit halves into one beat per cycle
+for each port, yet it holds six times its planned registers, and 4,096 of them copy low halves that the reorder
+banks already hold, four for each of the eight lanes, while a port lands at most one beat a cycle, from the lane
+that holds its output token. With the logic it shares with the ports and the read trackers it has 6,590 registers
+and 17,941 logic cells in synthesis and 4,100.9 um\ :sup:`2` of cells routed. It is a candidate for area recovery
+after release, with fewer or shared read-ahead entries weighed in the cycle model against the 1.000 read beats per
+cycle and the return latency of 9.9 of 11 cycles that rest on it. The design is not changed for it.
 
 The hold buffers come from the SRAM model, which has typical timing only and asks for 50 ps of hold on each
 input. Each macro has 144 inputs besides its clocks, and the eight macros need about 1,150 delay cells. These
