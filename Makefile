@@ -13,7 +13,7 @@ SDC := $(sort $(wildcard constraints/*.sdc))
 MODES := func shift capture
 
 .PHONY: synth floorplan global place cts shift-hold clock-report global-route route gds picture-routed handoff signoff ci-flow \
-  equivalence floorplan-check model test FORCE
+  picture-floorplan equivalence floorplan-check model test FORCE
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -26,6 +26,7 @@ global-route: $(FLOW)/global_route.odb
 route: $(FLOW)/final.def
 gds: $(FLOW)/final.gds
 picture-routed: $(FLOW)/final.png
+picture-floorplan: $(FLOW)/floorplan_units.png
 
 # protocol models, outside CI
 model:
@@ -109,21 +110,40 @@ $(FLOW)/gds.stamp: $(FLOW)/final.def flow/gds_merge.py tools/tools.mk
 $(FLOW)/final.gds: $(FLOW)/gds.stamp
 	$(GDS_MERGE) -rd def_file=$(FLOW)/final.def -rd gds_file=$@ 2>&1 | tee $(FLOW)/gds.log
 
-# hand-off views: GDS, abstract, Liberty at SS and FF (one session each), netlist, parasitics, SDC per mode
+# Hand-off views of the routed layout in $(FLOW): database, GDS, netlist and its scan chains, abstract, Liberty and
+# parasitics at SS and FF (one session each), SDC per mode, OCC results and a manifest, then the check of the views
+# against the layout.
 HANDOFF ?= build/handoff
+HANDOFF_LAYOUT := $(addprefix $(FLOW)/,final.odb final.def final.v final.gds scan_chains_cts.txt)
+HANDOFF_VIEWS := julgoldite_ilc.odb julgoldite_ilc.gds julgoldite_ilc.v julgoldite_ilc_scan_chains.tsv \
+  julgoldite_ilc.lef julgoldite_ilc_ss.lib julgoldite_ilc_ff.lib julgoldite_ilc_ss.spef julgoldite_ilc_ff.spef \
+  $(foreach mode,$(MODES),julgoldite_ilc_$(mode).sdc) occ_results.rst occ_results.tsv
 handoff: $(FLOW)/final.gds
-	@mkdir -p $(HANDOFF)
+	@for name in $(HANDOFF_LAYOUT); do \
+	  [ -f $$name ] || { echo "missing $$name, which make gds builds"; exit 1; }; \
+	done
+	mkdir -p $(HANDOFF)/work
+	rm -f $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS) manifest.txt)
 	for corner in ss ff; do \
-	  KIND=views CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/views_$$corner.log 2>&1 \
-	    || exit 1; \
+	  KIND=views CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl \
+	    > $(HANDOFF)/work/views_$$corner.log 2>&1 || exit 1; \
 	done
 	for mode in $(MODES); do \
 	  KIND=constraints MODE=$$mode CORNER=ss HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl \
-	    > $(HANDOFF)/constraints_$$mode.log 2>&1 || exit 1; \
+	    > $(HANDOFF)/work/constraints_$$mode.log 2>&1 || exit 1; \
 	done
+	cp $(FLOW)/final.odb $(HANDOFF)/julgoldite_ilc.odb
 	cp $(FLOW)/final.gds $(HANDOFF)/julgoldite_ilc.gds
 	cp $(FLOW)/final.v $(HANDOFF)/julgoldite_ilc.v
-	ls -l $(HANDOFF)
+	status=0; \
+	python3 checks/occ_check.py --simulator '$(FOUR_STATE_SIMULATION)' --top --netlist $(HANDOFF)/julgoldite_ilc.v \
+	  --build $(HANDOFF)/work/occ --table $(HANDOFF)/occ_results || status=1; \
+	( echo "# Julgoldite-ILC hand-off views"; \
+	  echo "# commit $$(git rev-parse HEAD)$$([ -n "$$(git status --porcelain --untracked-files=no)" ] && echo -dirty)"; \
+	  echo "# run $(FLOW), final.def of $$(date -r $(FLOW)/final.def '+%Y-%m-%d %H:%M:%S')"; \
+	  cd $(HANDOFF) && sha256sum $(HANDOFF_VIEWS) ) > $(HANDOFF)/manifest.txt || status=1; \
+	python3 checks/handoff_check.py $(HANDOFF) --flow $(FLOW) --layout '$(LAYOUT)' || status=1; \
+	exit $$status
 
 # Sign-off from a clean checkout: every stage to GDS, the sign-off run, then the project's own checks on the
 # routed design. Each runs even when one before it fails.
@@ -144,6 +164,13 @@ $(FLOW)/placed.png: $(FLOW)/picture.stamp
 $(FLOW)/picture_routed.stamp: $(FLOW)/final.def flow/picture_routed.tcl tools/tools.mk
 $(FLOW)/final.png: $(FLOW)/picture_routed.stamp
 	$(PICTURE) flow/picture_routed.tcl 2>&1 | tee $(FLOW)/picture_routed.log
+
+# picture of the floorplan as built: the cells by unit, the SRAMs, the pin groups and the M8 and M9 straps
+KLAYOUT ?= klayout
+$(FLOW)/picture_floorplan.stamp: $(FLOW)/final.def flow/picture_floorplan.py
+$(FLOW)/floorplan_units.png: $(FLOW)/picture_floorplan.stamp
+	$(KLAYOUT) -zz -r flow/picture_floorplan.py -rd def_file=$(FLOW)/final.def -rd png_file=$@ 2>&1 \
+	  | tee $(FLOW)/picture_floorplan.log
 
 # the checks that CI runs on the globally placed design: what every mode leaves untimed is listed and fails
 $(FLOW)/modes.stamp: $(FLOW)/global.odb $(SDC) flow/libraries.tcl flow/check_modes.tcl tools/tools.mk

@@ -17,6 +17,7 @@ EXPECTED = 2 + 2 * OFFSETS
 RTL_FILES = ["rtl/ilc_sync.sv", "rtl/ilc_clock_gate.sv", "rtl/ilc_clock_mux.sv", "rtl/ilc_occ.sv"]
 SRAM_MODEL = os.path.join(ROOT, "sim", "fakeregfile_128x64.sv")
 CONTROLLERS = {"fclk": "u_fclk_occ", "mclk": "u_mclk_occ"}
+COLUMNS = ["OCC", "phases run", "captures", "pulses seen", "shortest pulse", "result"]
 
 
 def output_probe(text, controller):
@@ -31,6 +32,60 @@ def output_probe(text, controller):
     return f"dut.{net.group(1)}" if net else None
 
 
+def summary(results, pulses):
+    """One row per controller: its captures, the pulses on its output in every capture window and the shortest
+    high phase among them. A capture counts when its RESULT line passed, and the row passes only with every
+    offset run and passed and the functional window passed too."""
+    rows = []
+    for clock, controller in CONTROLLERS.items():
+        own = {name: record for name, record in pulses.items() if name.split("/")[1] == clock}
+        others = {name: record for name, record in pulses.items() if name.split("/")[1] != clock}
+        passed = sum(1 for name in own if results.get(name) == "PASS")
+        seen = sum(record[0] for record in own.values()) + sum(record[1] for record in others.values())
+        highs = [record[2] for record in own.values() if record[0] > 0]
+        period = next(iter(own.values()))[3] if own else None
+        good = len(own) == OFFSETS and passed == OFFSETS and results.get(f"func/{clock}") == "PASS"
+        rows.append({
+            "occ": controller,
+            "phases_run": len(own),
+            "captures_passed": passed,
+            "pulses_seen": seen,
+            "shortest_pulse_ps": min(highs) if highs else None,
+            "shortest_pulse_periods": min(highs) / period if highs else None,
+            "clock": clock,
+            "result": "pass" if good else "FAIL",
+        })
+    return rows
+
+
+def table_cells(row):
+    shortest = "none"
+    if row["shortest_pulse_ps"] is not None:
+        shortest = (f"{row['shortest_pulse_ps']:.2f} ps high "
+                    f"({row['shortest_pulse_periods']:.2f} {row['clock']} period)")
+    return [row["occ"], str(row["phases_run"]), f"{row['captures_passed']} of {row['phases_run']}",
+            str(row["pulses_seen"]), shortest, row["result"]]
+
+
+def write_table(base, rows, netlist):
+    """The rows as a reStructuredText list-table and as a TSV."""
+    with open(base + ".rst", "w") as table:
+        table.write(f".. list-table:: OCC capture pulses over {OFFSETS} tclk phases, {netlist}\n")
+        table.write("   :header-rows: 1\n\n")
+        for line in [COLUMNS] + [table_cells(row) for row in rows]:
+            table.write(f"   * - {line[0]}\n")
+            for cell in line[1:]:
+                table.write(f"     - {cell}\n")
+    with open(base + ".tsv", "w") as table:
+        table.write("\t".join(["occ", "phases_run", "captures_passed", "pulses_seen", "shortest_pulse_ps",
+                               "shortest_pulse_periods", "result"]) + "\n")
+        for row in rows:
+            shortest = [f"{row[key]:.{digits}f}" if row[key] is not None else "none"
+                        for key, digits in (("shortest_pulse_ps", 2), ("shortest_pulse_periods", 3))]
+            table.write("\t".join([row["occ"], str(row["phases_run"]), str(row["captures_passed"]),
+                                   str(row["pulses_seen"])] + shortest + [row["result"]]) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", help="netlist of the block (with --top) or of one controller")
@@ -42,7 +97,9 @@ def main():
     parser.add_argument("--simulator", help=f"command template (default: {COMMAND_VARIABLE} in tools/tools.mk)")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "occ_check"), help="build folder")
     parser.add_argument("--timeout", type=int, default=TIMEOUT, help="seconds the simulation may take")
+    parser.add_argument("--table", help="write the results per controller to TABLE.rst and TABLE.tsv")
     args = parser.parse_args()
+    netlist_name = os.path.basename(args.netlist) if args.netlist else "RTL"
 
     # inputs
     args.build = os.path.abspath(args.build)
@@ -76,6 +133,8 @@ def main():
         for problem in problems:
             print(problem)
         print(f"0 passed, {EXPECTED} failed")
+        if args.table:
+            write_table(args.table, summary({}, {}), netlist_name)
         return 1
 
     # The bench takes the probes as macros, from a file read just ahead of it.
@@ -96,6 +155,8 @@ def main():
     if returncode is None:
         print(problem)
         print(f"0 passed, {EXPECTED} failed")
+        if args.table:
+            write_table(args.table, summary({}, {}), netlist_name)
         return 1
     with open(log_name) as log:
         lines = log.read().splitlines()
@@ -103,13 +164,21 @@ def main():
     passed = 0
     failed = 0
     done = False
+    results = {}
+    pulses = {}
     for line in lines:
         match = re.match(r"RESULT (PASS|FAIL)\s+(\S+)\s*(.*)", line)
+        measured = re.match(r"PULSES (capture/[fm]clk/offset\d+) (\d+) (\d+) ([\d.]+) ([\d.]+)\s*$", line)
+        if match:
+            results[match.group(2)] = match.group(1)
         if match and match.group(1) == "PASS":
             passed += 1
         elif match:
             failed += 1
             print(f"FAIL {match.group(2)}: {match.group(3)}")
+        elif measured:
+            pulses[measured.group(1)] = (int(measured.group(2)), int(measured.group(3)), float(measured.group(4)),
+                                         float(measured.group(5)))
         elif line.startswith("RESULT DONE"):
             done = True
 
@@ -117,6 +186,11 @@ def main():
     if not done or returncode != 0 or passed + failed != EXPECTED:
         print(f"simulation ended early or incomplete (exit {returncode}), see {log_name}")
         failed = EXPECTED - passed
+    if args.table:
+        rows = summary(results, pulses) if done and returncode == 0 else summary({}, pulses)
+        write_table(args.table, rows, netlist_name)
+        for line in [COLUMNS] + [table_cells(row) for row in rows]:
+            print("  ".join(f"{cell:<{width}}" for cell, width in zip(line, (11, 11, 9, 12, 37, 6))).rstrip())
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 

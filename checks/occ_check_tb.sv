@@ -76,6 +76,8 @@ module occ_check_tb;
   real mclk_second_rise;
   real fclk_last_edge = 0.0;
   real mclk_last_edge = 0.0;
+  real fclk_shortest_high;
+  real mclk_shortest_high;
   window_t fclk_last_window = WINDOW_NONE;
   window_t mclk_last_window = WINDOW_NONE;
 
@@ -87,6 +89,10 @@ module occ_check_tb;
   endfunction
 
   always @(fclk_out) begin
+    if (fclk_out === 1'b0 && window == WINDOW_CAPTURE && fclk_last_window == WINDOW_CAPTURE &&
+        $realtime - fclk_last_edge < fclk_shortest_high) begin
+      fclk_shortest_high = $realtime - fclk_last_edge;
+    end
     if (window != WINDOW_NONE && fclk_last_window != WINDOW_NONE) begin
       if ($realtime - fclk_last_edge < phase_limit(fclk_last_window, window, FCLK_PERIOD)) begin
         fclk_clipped = fclk_clipped + 1;
@@ -103,6 +109,10 @@ module occ_check_tb;
   end
 
   always @(mclk_out) begin
+    if (mclk_out === 1'b0 && window == WINDOW_CAPTURE && mclk_last_window == WINDOW_CAPTURE &&
+        $realtime - mclk_last_edge < mclk_shortest_high) begin
+      mclk_shortest_high = $realtime - mclk_last_edge;
+    end
     if (window != WINDOW_NONE && mclk_last_window != WINDOW_NONE) begin
       if ($realtime - mclk_last_edge < phase_limit(mclk_last_window, window, MCLK_PERIOD)) begin
         mclk_clipped = mclk_clipped + 1;
@@ -132,6 +142,8 @@ module occ_check_tb;
     pll_rises = 0;
     fclk_clipped = 0;
     mclk_clipped = 0;
+    fclk_shortest_high = TCLK_PERIOD;
+    mclk_shortest_high = TCLK_PERIOD;
     fclk_last_window = WINDOW_NONE;
     mclk_last_window = WINDOW_NONE;
   endtask
@@ -210,6 +222,8 @@ module occ_check_tb;
     other_rises = domain ? fclk_rises : mclk_rises;
     spacing = domain ? mclk_second_rise - mclk_first_rise : fclk_second_rise - fclk_first_rise;
     clipped = fclk_clipped + mclk_clipped;
+    $display("PULSES %s %0d %0d %0.2f %0.2f", name, selected_rises, other_rises,
+             domain ? mclk_shortest_high : fclk_shortest_high, period);
     passed = selected_rises == 2 && other_rises == 0 && clipped == 0;
     passed = passed && spacing > period - MARGIN && spacing < period + MARGIN;
     report(name, passed,

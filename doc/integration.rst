@@ -140,28 +140,116 @@ an estimate.
 Hand-off views
 ==============
 
-.. list-table:: Views
-   :header-rows: 1
-   :widths: 20 80
+``make handoff`` writes the hand-off of the routed layout in the run folder ``FLOW`` to the folder ``HANDOFF``
+(``build/handoff`` by default). It depends on ``make gds``, so a layout whose scripts have changed is built
+again first. Each corner and each mode has its own session of the router's timer, and the
+constraints are read after the extracted wires, so that the port budgets take the mean clock arrival of the
+routed trees.
 
-   * - View
-     - Content
-   * - GDS
+.. list-table:: Hand-off files
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content and use
+   * - ``julgoldite_ilc.gds``
      - Layout of the block with the standard cells merged in. The kit's SRAM model has no layout, so the eight
        macro cells are empty in the GDS and the chip merge supplies the memory layout.
-   * - LEF
-     - Abstract with pins, blockages and the power pins.
-   * - Liberty
-     - Timing model of the block at the SS and FF corners.
-   * - Netlist
+   * - ``julgoldite_ilc.odb``
+     - The routed database as it left the ECO stage, for ECOs and for timing the block in the router.
+   * - ``julgoldite_ilc.lef``
+     - Abstract for the chip floorplan and route: the outline, every signal pin on its layer and position,
+       ``VDD`` and ``VSS`` as pins on their M8 and M9 straps, and obstructions over the die on M1 to M7. The
+       chip can route on M8 and M9 between the straps.
+   * - ``julgoldite_ilc_ss.lib``, ``julgoldite_ilc_ff.lib``
+     - Timing model at SS (0.63 V, 100 C) and at FF (0.77 V, 0 C), written from the functional constraints
+       without the ports' driving cell. The model leaves the clock uncertainty to the chip's constraints, and
+       its clock-to-output arcs carry no derate, which the chip's timer applies to them.
+   * - ``julgoldite_ilc.v``
      - The routed, scan-inserted Verilog netlist.
-   * - SPEF
-     - Parasitics extracted from the routed block.
-   * - SDC
-     - Constraints for the three modes (functional, shift and capture).
+   * - ``julgoldite_ilc_scan_chains.tsv``
+     - The 16 scan chains with scan input, scan output, length, clock domain and first and last register, traced
+       through the netlist and held to the chain list of the clock tree stage.
+   * - ``julgoldite_ilc_ss.spef``, ``julgoldite_ilc_ff.spef``
+     - Parasitics of the routed block. The kit's extraction rules have one process corner, so both files carry
+       the same values.
+   * - ``julgoldite_ilc_func.sdc``, ``julgoldite_ilc_shift.sdc``, ``julgoldite_ilc_capture.sdc``
+     - Constraints of each mode, written out whole. They source no other file and name no path, and each port
+       budget refers to the register clock pin nearest the mean arrival of its clock.
+   * - ``occ_results.rst``, ``occ_results.tsv``
+     - The OCC pulse results on the hand-off netlist.
+   * - ``manifest.txt``
+     - The sha256 of every file above, the commit whose scripts wrote them (marked ``-dirty`` for a changed
+       tree) and the run folder with the date of its ``final.def``.
 
-The routed database, the scan-inserted netlist, the three-mode constraints and the OCC pulse results are handed
-over with these views.
+The subfolder ``work`` holds the session logs, the abstract as the router wrote it and the constraints the timing
+models were written from. It is not part of the hand-off.
+
+The target ends with ``checks/handoff_check.py``, which holds the views once against the layout and fails on any
+mismatch, missing file or unparsed line. It compares the LEF's size, pins, pin layers and positions with the
+DEF, its supply pins with the M8 and M9 straps of the DEF and its obstructions with the die. It checks the ports
+and pins of both Liberty files and SPEF files against the DEF, the absence of ``set_driving_cell`` from the
+constraints of the models, the commands, clocks, case analysis and named objects of each SDC, the chain list,
+the OCC table and the manifest. A timer session reads ``final.odb`` with the SS parasitics and the hand-off's
+functional SDC and measures setup and hold at five inputs and clock-to-output at five outputs, one of each in
+every domain. The SS Liberty, read at zero slew and at the SDC's load, must agree within 2 ps. Its tables carry
+two decimals and are read between load points by linear interpolation, while a real mismatch, such as the
+driving cell left in or the uncertainty counted twice, moves an arc by 8 ps or more. On the layout of commit
+c6c6eb1 (``build/flow7``) every item passed, and the largest difference was 0.64 ps. A copy of that hand-off
+with one pin (``fab0_awvalid``) taken out of the LEF failed in the LEF item (2865 pins against 2866) and in the
+manifest.
+
+The check does not compare the FF Liberty with the timer, time the shift and capture constraints or arcs
+beyond the ten ports, and it does not check the GDS or the database beyond their sameness with the run's files.
+The GDS has its own checks in the sign-off run.
+
+OCC results
+-----------
+
+The hand-off requires exactly two full-period pulses per capture and no clipped pulse over 64 phase offsets of
+``tclk``, in zero-delay simulation of the routed netlist. A phase shorter than half the PLL period less 1 ps
+counts as clipped. ``make handoff`` runs ``checks/occ_check.py`` on the hand-off netlist and writes the table.
+On the layout of commit c6c6eb1 it gave:
+
+.. list-table:: OCC capture pulses over 64 tclk phases, routed netlist of c6c6eb1
+   :header-rows: 1
+   :widths: 16 12 12 12 34 14
+
+   * - OCC
+     - phases run
+     - captures
+     - pulses seen
+     - shortest pulse
+     - result
+   * - ``u_fclk_occ``
+     - 64
+     - 64 of 64
+     - 128
+     - 444.45 ps high (0.50 fclk period)
+     - pass
+   * - ``u_mclk_occ``
+     - 64
+     - 64 of 64
+     - 128
+     - 469.05 ps high (0.50 mclk period)
+     - pass
+
+A capture counts when its OCC gives two pulses one PLL period apart, the other OCC none, and no phase of either
+output is clipped. The pulses seen are the rising edges at the OCC's output in all 128 capture windows, so 128
+is expected, and the shortest pulse is the shortest high phase among them. The result also needs the functional
+window, in which the output follows its PLL clock.
+
+The check fails on a netlist whose pulse counter is broken. In a copy of the routed netlist with the D input of
+``u_fclk_occ.pulse_count[0]`` tied low, made and checked with::
+
+    sed "/u_fclk_occ\.pulse_count\[0\]/{n;s/\.D(\w*)/.D(1'b0)/}" build/flow7/final.v \
+      > build/handoff_dev/occ_mutant/final.v
+    python3 checks/occ_check.py --top --netlist build/handoff_dev/occ_mutant/final.v \
+      --build build/handoff_dev/occ_mutant/occ --table build/handoff_dev/occ_mutant/occ_results
+
+the counter stays at zero and the gate stays open for the whole capture window. The ``u_fclk_occ`` row reads 0
+of 64 captures with 1968 pulses (30 or 31 in each capture, and clipped phases in 32 captures, where ``scan_en``
+rises under the running clock) and FAIL, and the check ends with 66 passed, 64 failed.
 
 Building
 ========
@@ -201,7 +289,8 @@ step and their versions. All results go to ``build/``, which is not committed.
    * - ``make test``
      - The checks that CI runs, in order, ending with a line of passed and failed counts.
    * - ``make handoff``
-     - The hand-off views from the routed design.
+     - The hand-off views of the routed layout in ``FLOW``, with the OCC results, the manifest and the hand-off
+       check.
    * - ``make signoff``
      - Every level rebuilt from a clean checkout to GDS, then the sign-off run and the project's own checks.
 
