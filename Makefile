@@ -67,15 +67,16 @@ $(FLOW)/placed.odb: $(FLOW)/placed.stamp
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(FLOW)/place.log
 
 # clock trees, timing repair behind them and detailed placement
-$(FLOW)/cts.stamp: $(FLOW)/placed.odb $(SDC) flow/libraries.tcl flow/cts.tcl flow/scan_reorder.tcl flow/modes.tcl \
-  flow/report_timing.tcl tools/tools.mk
+$(FLOW)/cts.stamp: $(FLOW)/placed.odb $(SDC) flow/libraries.tcl flow/cts.tcl flow/clock_gate_clones.tcl \
+  flow/scan_reorder.tcl flow/modes.tcl flow/report_timing.tcl tools/tools.mk
 $(FLOW)/cts.odb: $(FLOW)/cts.stamp
 	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(FLOW)/cts.log
 
 # clock arrival at every sink, in the functional and capture modes at both corners, held to the limits
 CLOCK_STAGE ?= cts
 CLOCK_TABLES := $(foreach mode,func capture,$(foreach corner,ss ff,$(FLOW)/clock/latency_$(mode)_$(corner).tsv))
-$(FLOW)/clock.stamp: $(FLOW)/$(CLOCK_STAGE).odb $(SDC) flow/libraries.tcl flow/clock_latency.tcl tools/tools.mk
+$(FLOW)/clock.stamp: $(FLOW)/$(CLOCK_STAGE).odb $(SDC) flow/libraries.tcl flow/clock_latency.tcl \
+  flow/cut_resistance.tcl tools/tools.mk
 $(FLOW)/clock/latency_%.tsv: $(FLOW)/clock.stamp
 	@mkdir -p $(@D)
 	STAGE=$(CLOCK_STAGE) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
@@ -101,7 +102,8 @@ $(FLOW)/routed.odb: $(FLOW)/route.stamp
 	$(LAYOUT) flow/detail_route.tcl 2>&1 | tee $(FLOW)/detail_route.log
 
 # hold in scan shift on the routed wires, mended as an ECO where it is short
-$(FLOW)/eco.stamp: $(FLOW)/routed.odb $(SDC) flow/libraries.tcl flow/eco.tcl flow/sram_pin_strips.tcl tools/tools.mk
+$(FLOW)/eco.stamp: $(FLOW)/routed.odb $(SDC) flow/libraries.tcl flow/eco.tcl flow/cut_resistance.tcl \
+  flow/sram_pin_strips.tcl tools/tools.mk
 $(FLOW)/final.def: $(FLOW)/eco.stamp
 	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(FLOW)/eco.log
 

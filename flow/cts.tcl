@@ -38,6 +38,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+source flow/clock_gate_clones.tcl
+
 # Strong buffers in the fast flavour keep the insertion delay under the limit from the west clock pins to the
 # far east corners.
 set tree_buffers [lmap size {8 12f 16f 24} {string cat BUFx $size _ASAP7_75t_SL}]
@@ -177,6 +179,13 @@ foreach {pin root} $macro_clocks {
     set driver "[$twin getName], a twin of [$leaf getName]"
   } else {
     $pin connect $best
+
+    # A read clock pin loads its leaf like some fifty registers (25 fF), and on the eight leaves that took one the
+    # edge at TT reached 61 ps against 41 ps on any other leaf. Their buffer goes two sizes up.
+    set size [expr {$leaf eq "NULL" ? -1 : [lsearch $tree_buffers [[$leaf getMaster] getName]]}]
+    if {$size >= 0} {
+      $leaf swapMaster [[ord::get_db] findMaster [lindex $tree_buffers [expr {min($size + 2, [llength $tree_buffers] - 1)}]]]
+    }
     set driver [$best getName]
   }
   puts [format "SRAM clock %s beside %s, %.1f um away, %.1f ps, driven by %s" $sram_name [$neighbour getName] \

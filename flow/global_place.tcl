@@ -20,6 +20,18 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+# Each OCC stands ahead of every sink of its clock, so it moves next to its clock pin.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach clock {fclk mclk} {
+  set pin_box [[$block findBTerm $clock] getBBox]
+  foreach inst [$block getInsts] {
+    if {[string match u_${clock}_occ.* [$inst getName]]} {
+      $inst setLocation [$core xMin] [$pin_box yCenter]
+    }
+  }
+}
+
 # legal placement, so that the checks see cells in rows
 detailed_placement
 check_placement

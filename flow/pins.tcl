@@ -93,9 +93,32 @@ foreach channel {0 1 2 3} {
   }
 }
 
-# West edge: the clocks at the middle, the ring below them and resets and test pins above.
+# West edge: fclk at the height of the fabric band north of the SRAM row and mclk at that of the channel band
+# south of it, so that each tree starts level with most of its sinks. The ring and tclk clocks sit at the middle,
+# the ring pins below them and resets and test pins above, with room left around the two fast clocks.
+set core [$block getCoreArea]
+set sram_bottom $die_height
+set sram_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set sram_bottom [expr {min($sram_bottom, double([[$inst getBBox] yMin]) / $dbu)}]
+    set sram_top [expr {max($sram_top, double([[$inst getBBox] yMax]) / $dbu)}]
+  }
+}
+set fabric_height [expr {($sram_top + double([$core yMax]) / $dbu) / 2}]
+set channel_height [expr {(double([$core yMin]) / $dbu + $sram_bottom) / 2}]
 set middle [expr {$die_height / 2}]
-place_row [dict get $groups clocks] west {M4 M6} [expr {$middle - 1}] [expr {$middle + 1}]
+place_row fclk west {M4 M6} [expr {$fabric_height - 1}] [expr {$fabric_height + 1}]
+place_row mclk west {M4 M6} [expr {$channel_height - 1}] [expr {$channel_height + 1}]
+place_row {rclk tclk} west {M4 M6} [expr {$middle - 1}] [expr {$middle + 1}]
+
+# A row that passes a clock pin splits around it, each part taking pins in proportion to its length.
+proc place_row_around {names from to skip} {
+  set below [expr {$skip - 2 - $from}]
+  set count [expr {round([llength $names] * $below / ($to - $from - 4))}]
+  place_row [lrange $names 0 [expr {$count - 1}]] west {M4 M6} $from [expr {$skip - 2}]
+  place_row [lrange $names $count end] west {M4 M6} [expr {$skip + 2}] $to
+}
 set ring [concat [dict get $groups ring.in] [dict get $groups ring.out]]
-place_row $ring west {M4 M6} $edge_margin [expr {$middle - 2}]
-place_row [dict get $groups test] west {M4 M6} [expr {$middle + 2}] [expr {$die_height - $edge_margin}]
+place_row_around $ring $edge_margin [expr {$middle - 2}] $channel_height
+place_row_around [dict get $groups test] [expr {$middle + 2}] [expr {$die_height - $edge_margin}] $fabric_height
