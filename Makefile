@@ -75,8 +75,7 @@ $(FLOW)/cts.odb: $(FLOW)/cts.stamp
 # clock arrival at every sink, in the functional and capture modes at both corners, held to the limits
 CLOCK_STAGE ?= cts
 CLOCK_TABLES := $(foreach mode,func capture,$(foreach corner,ss ff,$(FLOW)/clock/latency_$(mode)_$(corner).tsv))
-$(FLOW)/clock.stamp: $(FLOW)/$(CLOCK_STAGE).odb $(SDC) flow/libraries.tcl flow/clock_latency.tcl \
-  flow/cut_resistance.tcl tools/tools.mk
+$(FLOW)/clock.stamp: $(FLOW)/$(CLOCK_STAGE).odb $(SDC) flow/libraries.tcl flow/clock_latency.tcl tools/tools.mk
 $(FLOW)/clock/latency_%.tsv: $(FLOW)/clock.stamp
 	@mkdir -p $(@D)
 	STAGE=$(CLOCK_STAGE) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
@@ -102,8 +101,7 @@ $(FLOW)/routed.odb: $(FLOW)/route.stamp
 	$(LAYOUT) flow/detail_route.tcl 2>&1 | tee $(FLOW)/detail_route.log
 
 # hold in scan shift on the routed wires, mended as an ECO where it is short
-$(FLOW)/eco.stamp: $(FLOW)/routed.odb $(SDC) flow/libraries.tcl flow/eco.tcl flow/cut_resistance.tcl \
-  flow/sram_pin_strips.tcl tools/tools.mk
+$(FLOW)/eco.stamp: $(FLOW)/routed.odb $(SDC) flow/libraries.tcl flow/eco.tcl flow/sram_pin_strips.tcl tools/tools.mk
 $(FLOW)/final.def: $(FLOW)/eco.stamp
 	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(FLOW)/eco.log
 

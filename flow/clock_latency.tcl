@@ -13,7 +13,6 @@ file mkdir $::env(FLOW_DIR)/clock
 # The routed design is timed on extracted wires, earlier stages on the placement estimate.
 if {$::env(STAGE) eq "final"} {
   set parasitics $::env(FLOW_DIR)/clock/final_${mode}_$::env(CORNER).spef
-  source flow/cut_resistance.tcl
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $parasitics
   read_spef $parasitics

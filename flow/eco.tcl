@@ -20,7 +20,6 @@ file mkdir $reports
 proc extracted_hold {name} {
   global platform corners reports
   set parasitics $::env(FLOW_DIR)/eco_$name.spef
-  source flow/cut_resistance.tcl
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $parasitics
   foreach corner $corners {

@@ -87,7 +87,6 @@ if {$::env(KIND) eq "ports"} {
 }
 
 # parasitics
-source flow/cut_resistance.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/julgoldite_ilc_$corner.spef
 read_spef $out/julgoldite_ilc_$corner.spef
