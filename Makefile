@@ -100,9 +100,11 @@ $(FLOW)/route.stamp: $(FLOW)/global_route.odb $(SDC) flow/libraries.tcl flow/det
 $(FLOW)/routed.odb: $(FLOW)/route.stamp
 	$(LAYOUT) flow/detail_route.tcl 2>&1 | tee $(FLOW)/detail_route.log
 
-# hold in scan shift on the routed wires, mended as an ECO where it is short
-$(FLOW)/eco.stamp: $(FLOW)/routed.odb $(SDC) flow/libraries.tcl flow/eco.tcl flow/sram_pin_strips.tcl tools/tools.mk
+# functional setup, then hold in scan shift, on the routed wires, mended as an ECO where short
+$(FLOW)/eco.stamp: $(FLOW)/routed.odb $(SDC) flow/libraries.tcl flow/eco_setup.tcl flow/eco.tcl flow/eco_reroute.tcl \
+  flow/sram_pin_strips.tcl tools/tools.mk
 $(FLOW)/final.def: $(FLOW)/eco.stamp
+	$(LAYOUT) flow/eco_setup.tcl 2>&1 | tee $(FLOW)/eco_setup.log
 	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(FLOW)/eco.log
 
 # GDS: the routed DEF merged with the kit's cell layouts

@@ -6,11 +6,12 @@
 # delay cells from hold repair, and only the new cells and the nets they touch are placed and routed again.
 set corners {ss ff}
 source flow/libraries.tcl
-read_db $::env(FLOW_DIR)/routed.odb
+read_db $::env(FLOW_DIR)/setup_eco.odb
 set ::clock_tree_built 1
 source $platform/setRC.tcl
 set_thread_count 8
 set_routing_layers -signal M2-M7 -clock M5-M7
+source flow/eco_reroute.tcl
 
 set reports $::env(FLOW_DIR)/reports/eco
 file mkdir $reports
@@ -76,75 +77,14 @@ puts "eco: [dict size $targets] pins take a delay cell"
 if {![dict size $targets]} {
   puts "eco: shift hold has its margin, nothing to mend"
 } else {
-  set block [ord::get_db_block]
-  remove_fillers
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-
-  global_route -start_incremental
-  unset_dont_use [get_lib_cells HB*]
-  dict for {name target} $targets {
-    lassign $target pin slack
-    puts [format "eco: delay cell at %s, %.1f ps" $name $slack]
-    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins $pin -buffer_name eco_hold -net_name eco_hold
-  }
-
-  # Cells that kept their master and place stay where they are while the new ones are legalized.
-  set kept {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend kept $inst
+  reroute_changes {
+    unset_dont_use [get_lib_cells HB*]
+    dict for {name target} $targets {
+      lassign $target pin slack
+      puts [format "eco: delay cell at %s, %.1f ps" $name $slack]
+      insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins $pin -buffer_name eco_hold -net_name eco_hold
     }
   }
-  detailed_placement
-  foreach inst $kept {
-    $inst setPlacementStatus PLACED
-  }
-
-  # Every net on a new, resized or moved cell is routed again.
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
-    }
-    puts "eco: [expr {[dict exists $before $name] ? {changed} : {new}}] [[$inst getMaster] getName] $name"
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $changed {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: [dict size $changed] nets routed again"
-  global_route -end_incremental
-
-  source flow/sram_pin_strips.tcl
-  set route_options [expr {[info exists ::env(DETAIL_ROUTE_OPTIONS)] ? $::env(DETAIL_ROUTE_OPTIONS) : {}}]
-  detailed_route -output_drc $::env(FLOW_DIR)/eco_drc.rpt -verbose 1 {*}$route_options
-  foreach strip $strips {
-    odb::dbObstruction_destroy $strip
-  }
-
-  set fillers {}
-  foreach flavour {L R SL} {
-    foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-      lappend fillers ${name}_ASAP7_75t_$flavour
-    }
-  }
-  filler_placement $fillers
-  global_connect
-  check_placement
   extracted_hold mended
 }
 
