@@ -13,7 +13,7 @@ SDC := $(sort $(wildcard constraints/*.sdc))
 MODES := func shift capture
 
 .PHONY: synth floorplan global place cts shift-hold clock-report global-route route gds picture-routed handoff signoff ci-flow \
-  picture-floorplan equivalence floorplan-check model test FORCE
+  picture-floorplan equivalence clone-equivalence floorplan-check model test FORCE
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -191,5 +191,10 @@ floorplan-check: $(FLOW)/global.odb
 
 equivalence: $(FLOW)/global.odb
 	$(EQUIVALENCE) $(FLOW)/global.v $(RTL)
+
+# the clock gate clones of the tree stage, made on the globally placed netlist and proved against the RTL
+clone-equivalence: $(FLOW)/global.odb flow/clone_netlist.tcl flow/clock_gate_clones.tcl
+	$(LAYOUT) flow/clone_netlist.tcl 2>&1 | tee $(FLOW)/clone_netlist.log
+	$(EQUIVALENCE) $(FLOW)/clones.v $(RTL)
 
 include checks/checks.mk
