@@ -34,10 +34,30 @@ Clocks
 The four clocks are asynchronous to each other and the block assumes no phase relation between them. The PLL
 clocks go to the pins directly, because each fast clock passes through an OCC inside the block. The specification
 allows at most 350 ps from each clock pin to the farthest flop or SRAM pin, with at most 80 ps of skew within
-``fclk`` and within ``mclk``. The routed layout meets the skew limit and the insertion limit on ``mclk``, but its
-``fclk`` tree takes about 375 ps at SS (``README.rst`` gives the figure of the current layout). The chip's tree
-balances the fabric and channel logic on its side against the insertion delay given in the block's timing views,
-not against the limit.
+``fclk`` and within ``mclk``. ``fclk`` enters at y = 125.7 um, level with the fabric band, ``mclk`` at y = 33.6 um,
+level with the channel band, and ``rclk`` and ``tclk`` at the middle of the west edge. The chip's tree balances the
+fabric and channel logic on its side against the insertion delay given in the block's timing views:
+
+.. list-table:: Clock latency to the latest sink, routed layout of 9503dc0 (``make clock-report CLOCK_STAGE=final``)
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Clock
+     - SS
+     - FF
+     - Skew at SS
+   * - ``fclk``
+     - 340.9 ps
+     - 233.2 ps
+     - 48.0 ps
+   * - ``mclk``
+     - 257.7 ps
+     - 175.5 ps
+     - 24.7 ps
+   * - ``rclk``
+     - 346.6 ps
+     - 203.1 ps
+     - 10.6 ps
 
 Resets
 ======

@@ -835,12 +835,25 @@ and both OCCs sit on the west side next to their pins. The macros get halos with
 Clock insertion delay
 ---------------------
 
-The clock pins sit at the middle of the west edge. The farthest ``fclk`` sink is about 233 + 58 = 290 um away, and
-repeated clock wire at SS costs 0.4 to 0.8 ps per um, which is 116 to 232 ps of wire. With about 175 ps for the
-OCC's gate and mux and the buffer levels, insertion comes to 290 to 410 ps against the limit of 350 ps. The
-limit is a real risk. The trees use strong buffers on M6 and M7 with a non-default rule, and the first tree run
-reports insertion and skew per clock before the rest of the flow is tuned. On the measured core of 309 by 155 um the
-farthest sink lies about 390 um from the clock pins, which makes the risk larger.
+The clock pins were first planned at the middle of the west edge. The farthest ``fclk`` sink is about 233 + 58 =
+290 um away, and repeated clock wire at SS costs 0.4 to 0.8 ps per um, which is 116 to 232 ps of wire. With about
+175 ps for the OCC's gate and mux and the buffer levels, insertion comes to 290 to 410 ps against the limit of 350
+ps. On the measured core of 310 by 151 um the farthest sink lies about 390 um from the clock pins, which makes the
+risk larger.
+
+Three things bring ``fclk`` within the limit on the routed layout (``runs/gate_clones.rst``):
+
+- ``fclk`` and its OCC sit level with the middle of the fabric band (y = 125.7 um), and ``mclk`` and its OCC level
+  with the middle of the channel band (y = 33.6 um). ``rclk`` and ``tclk`` stay at the middle of the edge. Each OCC
+  is placed next to its own pin after global placement, since the placer would otherwise keep it beside ``tclk``.
+- A clock gate whose registers spread over more than 30 um is cloned after placement, one clone at the centre of
+  each cluster of its registers, all with the gate's clock, enable and test pins. A write buffer slot gate of 288
+  registers then reaches its registers directly from about sixteen clones, where one gate at the SRAM row needed a
+  tree of four levels. The tree ahead of the gates carries the distance.
+- A leaf that takes an SRAM read clock pin (25 fF, as much as some fifty registers) gets its buffer two sizes up,
+  since the pin joins the leaf after the tree is built.
+
+The trees use strong buffers in the fast flavour, with clock wire priced at M5's resistance.
 
 Power grid
 ----------
@@ -849,9 +862,11 @@ Signals use M1 to M7. The grid has M1 and M2 rails and straps on M8 and M9, fed 
 chip's bumps. Each SRAM counts at 3 mW, 24 mW for the eight, and the static drop must stay within 3% on each
 rail. The chip's grid drop adds to the block's, and the 3% is the block's share of the chip budget.
 
-As built, the grid also has sparse M7 straps (0.544 um every 12 um) that carry the M2 rails up to M8. Stacks from
-M2 straight to the M9 straps failed in the router's grid builder, so M7 gives up about 9% of its tracks to the
-supply. The supply pins are 16 um pads on M9, one every 40 um for each net, the two nets staggered by 20 um.
+As built, the grid also has sparse M7 straps (0.544 um every 12 um) that carry the M2 rails up to M8. M8 runs the
+same way as the rails, and with no layer crossing them above M2 the router's grid builder stops (PDN-0179), so M7
+gives up about 9% of its tracks to the supply. Each SRAM is joined from its M4 pins to M5 straps and from those to
+the M8 straps by stacks of two by eight cuts at 80 nm, which keep the M6 and M7 shapes within the deck's width
+rules. The supply pins are 16 um pads on M9, one every 40 um for each net, the two nets staggered by 20 um.
 
 Verification
 ============
