@@ -215,8 +215,8 @@ functional SDC and measures setup and hold at five inputs and clock-to-output at
 every domain. The SS Liberty, read at zero slew and at the SDC's load, must agree within 2 ps. Its tables carry
 two decimals and are read between load points by linear interpolation, while a real mismatch, such as the
 driving cell left in or the uncertainty counted twice, moves an arc by 8 ps or more. On the layout of commit
-c6c6eb1 (``build/flow7``) every item passed, and the largest difference was 0.64 ps. A copy of that hand-off
-with one pin (``fab0_awvalid``) taken out of the LEF failed in the LEF item (2865 pins against 2866) and in the
+9503dc0 (hand-off made at 2dfee60) all 14 items passed, and the largest difference was 0.76 ps. On the earlier
+layout of c6c6eb1 a copy of the hand-off with one pin (``fab0_awvalid``) taken out of the LEF failed in the LEF item (2865 pins against 2866) and in the
 manifest.
 
 The check does not compare the FF Liberty with the timer, time the shift and capture constraints or arcs
@@ -229,9 +229,9 @@ OCC results
 The hand-off requires exactly two full-period pulses per capture and no clipped pulse over 64 phase offsets of
 ``tclk``, in zero-delay simulation of the routed netlist. A phase shorter than half the PLL period less 1 ps
 counts as clipped. ``make handoff`` runs ``checks/occ_check.py`` on the hand-off netlist and writes the table.
-On the layout of commit c6c6eb1 it gave:
+On the layout of commit 9503dc0 it gave (130 passed, 0 failed), as it had on c6c6eb1:
 
-.. list-table:: OCC capture pulses over 64 tclk phases, routed netlist of c6c6eb1
+.. list-table:: OCC capture pulses over 64 tclk phases, routed netlist of 9503dc0
    :header-rows: 1
    :widths: 16 12 12 12 34 14
 
@@ -259,7 +259,8 @@ output is clipped. The pulses seen are the rising edges at the OCC's output in a
 is expected, and the shortest pulse is the shortest high phase among them. The result also needs the functional
 window, in which the output follows its PLL clock.
 
-The check fails on a netlist whose pulse counter is broken. In a copy of the routed netlist with the D input of
+The check fails on a netlist whose pulse counter is broken. In a copy of the routed netlist of c6c6eb1 with the D
+input of
 ``u_fclk_occ.pulse_count[0]`` tied low, made and checked with::
 
     sed "/u_fclk_occ\.pulse_count\[0\]/{n;s/\.D(\w*)/.D(1'b0)/}" build/flow7/final.v \

@@ -21,6 +21,8 @@ Run                    Commit   Stage reached       fclk WNS  mclk WNS  TNS     
 `SRAM clock twins`_    9108781  layout sign-off     -16.9 ps  --        --       +2.0 ps   0         0      --
 `wide trunk wires`_    --       detailed route      --        --        --       --        0         2      --
 `SRAM grid straps`_    c6c6eb1  layout sign-off     +7.8 ps   --        --       +1.5 ps   0         2      --
+`third whole run`_     0951b3e  whole sign-off      +20.0 ps  --        --       +4.7 ps   2         --     --
+`gate clones`_         9503dc0  layout sign-off     +8.6 ps   --        --       +3.0 ps   1         0      --
 =====================  =======  ==================  ========  ========  =======  ========  ========  =====  ======
 
 Area is the synthesized cell area with the eight SRAMs, in um2. Overflow is the router's global-route overflow
@@ -30,7 +32,8 @@ the sign-off command's extracted figures instead: the worst setup slack of the f
 both fast clocks) and the worst hold of any mode, and for the whole sign-off runs DRC is the count of the deck's
 markers beyond the rules that stock blocks break too (the first whole run did not reach the deck). A layout
 sign-off is ``signoff run --only`` with every check that reads the layout but ``exceptions``. The wide trunk wires
-were a trial on the tree of 9108781 that was not committed, and its DRC figure is the router's.
+were a trial on the tree of 9108781 that was not committed, and its DRC figure is the router's. From 0951b3e on,
+overflow is the count of tracks short in the last report of the global route stage.
 
 RTL freeze
 ----------
@@ -51,4 +54,6 @@ on a die of 318.6 by 159.3 um. Later RTL changes need a reason from a report, a 
 .. _SRAM clock twins: grid_and_clock_pins.rst
 .. _wide trunk wires: grid_and_clock_pins.rst#causes-and-fixes
 .. _SRAM grid straps: grid_and_clock_pins.rst#results
+.. _third whole run: gate_clones.rst#third-whole-run
+.. _gate clones: gate_clones.rst
 
