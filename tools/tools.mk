@@ -15,8 +15,8 @@ GDS_MERGE = klayout -zz -r flow/gds_merge.py
 # equivalence of the last netlist with the RTL: reference, netlist copy and job file
 EQUIVALENCE = bash tools/equivalence.sh
 
-# sign-off checks
-SIGNOFF = signoff run
+# sign-off checks, on eight cores (a whole run took about five hours on four)
+SIGNOFF = signoff run -j 8
 
 # four-state simulation for the own checks: they fill in the file list, the top module and plusargs
 FOUR_STATE_SIMULATION = poppy sim --threads 4 -nospecify -f {files} --top {top} {plusargs}
