@@ -35,14 +35,35 @@ while channel 0 takes few write beats, and a second bench of the same top (``tes
 captures and counts the two beats that the selected domain takes in each capture. The last of these tests found
 the station restoring half of a dump when a fabric reset cut into its restore after a ring reset, which 134bc1d
 fixed. At 134bc1d (``signoff run --only lock,design,bench,mutants -j 8``) the whole draw gives 27 of 30 (90%,
-86.7% by the design's own bench alone) and the control draw 18 of 20 (90%). Three survivors remain, none reachable
-by a short test:
+86.7% by the design's own bench alone) and the control draw 18 of 20 (90%).
 
-* ``ilc_issue.sv:155``, bit 0 of a fragment count that is only ever 0, 1 or 2 (equivalent; the proof timed out).
-* ``ilc_reset_sync.sv:12``, the fabric domain leaving reset one cycle earlier. The specification gives only an upper
-  bound for the ports to open after a reset, so no port check can tell.
-* ``ilc_read_tracker.sv:169``, a completeness flag that only ever comes later, which changes only the order among
-  fragments of different IDs that the specification leaves free.
+The whole sign-off run on the layout of 21415d0 (``make signoff`` from a clean checkout) gives the same figures,
+and its control draw leaves ``ilc_request_map.sv:305`` and
+``ilc_read_tracker.sv:266``. The first is a map stage that loads its write page in every cycle. When the write
+stages of port 0 stand full behind a held write, the write in the map stage takes the page of the write behind it,
+and the write tracker then waits for the wrong page. The migrate run now ends with a test of the rule that the copy
+reads of a page wait for the old-layout writes to it. Channel 0 takes no write data, and four writes reach port 0
+before any of their data (store-and-forward during the migration): one beat to page 2, one beat to page 2, seven
+beats to page 1 on channel 0, and one beat to page 2. No copy read of page 1 may appear while the page 1 write is
+unanswered. After 1,000 cycles with the pointer at 1, channel 0 takes data again and the migration must end in DONE
+with the region's data intact. The mutant presents the copy reads of page 1 at once. With this test added to 21415d0
+(``signoff run --only lock,design,bench,coverage,mutants -j 4``) the whole draw gives 27 of 30 (90%, 86.7% by the
+design's own bench alone) and the control draw 19 of 20 (95%). Four survivors remain, and no port test that keeps
+to the specification can catch them:
+
+* ``ilc_issue.sv:155``, bit 0 of a fragment count stuck at 0 where the count is compared with 2. The count is only
+  ever 0, 1 or 2, and 0 and 1 both still differ from 2, so the mutant is equivalent (the proof timed out).
+* ``ilc_reset_sync.sv:12``, the fabric domain leaving reset one ``fclk`` cycle earlier. The second stage is still
+  cleared at once when the reset is asserted, so nothing changes during a reset. Afterwards the ports open once the
+  memory side is empty and the region unit is restored, for which the specification gives only an upper bound, and
+  the other domains see the pin through their own synchronizers, whose phase to ``fclk`` is free anyway.
+* ``ilc_read_tracker.sv:169``, a completeness flag taken 16 ring entries too far on, which comes later or, in a
+  nearly full ring, early. The flag only chooses which waiting fragment a lane takes first, and the lane reads each
+  entry only once it is written. The waiting fragments belong to the oldest reads of different IDs, so only the
+  order between IDs changes, which the interface leaves free.
+* ``ilc_read_tracker.sv:266``, port 0's lane for channel 2 keeping its rotation start through a fabric reset
+  instead of starting again at entry 0. The start also only chooses among waiting fragments of different IDs. With
+  one read at a time there is only one to choose, so neither the order within an ID nor the latency figures move.
 
 Coverage at ae4a88b over all runs of both benches: 100% of lines (1,836) and 99.6% of branches (751 of 754). The
 three open branches are an unreachable arm in the issue stage and two arms of the station that guard against late

@@ -1806,6 +1806,76 @@ module julgoldite_ilc_tb;
       sweep_region(2);
       wait_quiet(10000, "migrate, slow channel 0 sweep");
       check_region_image(2, "migrate, region 2 in its new layout");
+
+      migrate_write_in_flight();
+    endtask
+
+    // An old-layout write to page 1 cannot get its data onto channel 0, so the copy reads of page 1 must wait for
+    // it. It comes third of four writes whose AWs arrive before any of their data, and the one behind it is for
+    // page 2. Writes are store-and-forward, so the first one waits for its data with the other three queued behind
+    // it, and the page 1 write must still be known as a write to page 1 when its turn comes.
+    task migrate_write_in_flight();
+      longint unsigned addr [0:3];
+      int len [0:3];
+      int tags [0:3];
+      logic [7:0][255:0] data [0:3];
+      logic [7:0][31:0] strobes [0:3];
+      int channel;
+      longint unsigned line;
+      int waited;
+      bit early;
+
+      masters_pressure(100, 100, 100);
+      add_region(3, 28'h0500030, 3, 0, 4'b0011);
+      for (int i = 0; i < 4; i++) begin
+        addr[i] = i == 2 ? chunk_address(3, 1, 2) : chunk_address(3, 2, 2 * i + 1);
+        len[i] = i == 2 ? 6 : 0;
+      end
+      line_of(3, addr[2], channel, line);
+      if (channel != 0) fail($sformatf("migrate, write in flight: the page 1 write maps to channel %0d, not 0", channel));
+      channel_write_ready(0, 0);
+      start_migration(3, 0, 4'b1100, allocate_channel_pages(region_pages[3], 4'b1100), 0, "migrate, write in flight");
+
+      // addresses first, then the data in AW order
+      wait_fclk(50);
+      for (int i = 0; i < 4; i++) begin
+        random_payload(len[i], data[i], strobes[i]);
+        tags[i] = expect_write_only(0, 20 + i, addr[i], len[i], 5, BURST_INCR, data[i], strobes[i]);
+        push_write_address(0, 20 + i, addr[i], len[i], 5, BURST_INCR, 1'b0);
+      end
+      wait_fclk(40);
+      for (int i = 0; i < 4; i++) push_write_data(0, len[i], data[i], strobes[i]);
+
+      // page 1 is above the pointer, so the write goes out in the old layout
+      waited = 0;
+      while (!u_scoreboard.transfer_started(tags[2]) && waited < 1000) begin
+        @(posedge fclk);
+        waited++;
+      end
+      if (u_scoreboard.alternative_of(tags[2]) == -1 || u_scoreboard.alternative_of(tags[2]) == 1) begin
+        fail($sformatf("migrate, write in flight: the page 1 write was not presented in the old layout (alternative %0d)",
+                       u_scoreboard.alternative_of(tags[2])));
+      end
+
+      // no copy read of page 1 while that write is unanswered
+      wait_pointer(1, 20000.0, "migrate, write in flight");
+      early = 1'b0;
+      for (int cycle = 0; cycle < 1000 && !early; cycle++) begin
+        @(posedge fclk);
+        for (int c = 0; c < 4; c++) begin
+          if (!early && !u_scoreboard.write_acknowledged(tags[2]) && u_scoreboard.copies_seen(1'b0, c, 1) > 0) begin
+            fail($sformatf("migrate, write in flight: copy read of page 1 on ch%0d while an old-layout write to page 1 is in flight", c));
+            early = 1'b1;
+          end
+        end
+      end
+      if (!early) $display("migrate, write in flight: no copy read of page 1 for 1000 cycles while the write's data were held");
+      channel_write_ready(0, 100);
+      finish_migration(MIG_DONE, region_pages[3], 30000.0, "migrate, write in flight");
+      wait_quiet(10000, "migrate, write in flight");
+      sweep_region(3);
+      wait_quiet(10000, "migrate, write in flight sweep");
+      check_region_image(3, "migrate, region 3 in its new layout");
     endtask
 
     // migrate_fault run
