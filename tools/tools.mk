@@ -15,6 +15,9 @@ GDS_MERGE = klayout -zz -r flow/gds_merge.py
 # equivalence of the last netlist with the RTL: reference, netlist copy and job file
 EQUIVALENCE = bash tools/equivalence.sh
 
+# equivalence of the netlist with cloned clock gates with the netlist before cloning
+CLONE_EQUIVALENCE = bash tools/clone_equivalence.sh
+
 # sign-off checks, on eight cores (a whole run took about five hours on four)
 SIGNOFF = signoff run -j 8
 
