@@ -192,9 +192,13 @@ floorplan-check: $(FLOW)/global.odb
 equivalence: $(FLOW)/global.odb
 	$(EQUIVALENCE) $(FLOW)/global.v $(RTL)
 
-# the clock gate clones of the tree stage, made on the globally placed netlist and proved against the RTL
+# The clock gate clones of the tree stage, made on the globally placed netlist. They are proved against that
+# netlist register by register, which make equivalence proves against the RTL, and then against the RTL directly.
 clone-equivalence: $(FLOW)/global.odb flow/clone_netlist.tcl flow/clock_gate_clones.tcl
 	$(LAYOUT) flow/clone_netlist.tcl 2>&1 | tee $(FLOW)/clone_netlist.log
-	$(EQUIVALENCE) $(FLOW)/clones.v $(RTL)
+	status=0; \
+	$(CLONE_EQUIVALENCE) $(FLOW)/global.v $(FLOW)/clones.v || status=1; \
+	$(EQUIVALENCE) $(FLOW)/clones.v $(RTL) || status=1; \
+	exit $$status
 
 include checks/checks.mk
