@@ -38,7 +38,7 @@ allows at most 350 ps from each clock pin to the farthest flop or SRAM pin, with
 level with the channel band, and ``rclk`` and ``tclk`` at the middle of the west edge. The chip's tree balances the
 fabric and channel logic on its side against the insertion delay given in the block's timing views:
 
-.. list-table:: Clock latency to the latest sink, routed layout of 9503dc0 (``make clock-report CLOCK_STAGE=final``)
+.. list-table:: Clock latency to the latest sink, routed layout of 21415d0 built from a clean checkout (``make clock-report CLOCK_STAGE=final``)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -47,9 +47,9 @@ fabric and channel logic on its side against the insertion delay given in the bl
      - FF
      - Skew at SS
    * - ``fclk``
-     - 340.9 ps
+     - 341.1 ps
      - 233.2 ps
-     - 48.0 ps
+     - 48.2 ps
    * - ``mclk``
      - 257.7 ps
      - 175.5 ps
@@ -215,7 +215,7 @@ functional SDC and measures setup and hold at five inputs and clock-to-output at
 every domain. The SS Liberty, read at zero slew and at the SDC's load, must agree within 2 ps. Its tables carry
 two decimals and are read between load points by linear interpolation, while a real mismatch, such as the
 driving cell left in or the uncertainty counted twice, moves an arc by 8 ps or more. On the layout of commit
-9503dc0 (hand-off made at 2dfee60) all 14 items passed, and the largest difference was 0.76 ps. On the earlier
+21415d0, built from a clean checkout, all 14 items passed, and the largest difference was 0.76 ps, as on 9503dc0. On the earlier
 layout of c6c6eb1 a copy of the hand-off with one pin (``fab0_awvalid``) taken out of the LEF failed in the LEF item (2865 pins against 2866) and in the
 manifest.
 
@@ -229,9 +229,10 @@ OCC results
 The hand-off requires exactly two full-period pulses per capture and no clipped pulse over 64 phase offsets of
 ``tclk``, in zero-delay simulation of the routed netlist. A phase shorter than half the PLL period less 1 ps
 counts as clipped. ``make handoff`` runs ``checks/occ_check.py`` on the hand-off netlist and writes the table.
-On the layout of commit 9503dc0 it gave (130 passed, 0 failed), as it had on c6c6eb1:
+On the layout of commit 21415d0, built from a clean checkout, it gave (130 passed, 0 failed), as it had on 9503dc0
+and c6c6eb1:
 
-.. list-table:: OCC capture pulses over 64 tclk phases, routed netlist of 9503dc0
+.. list-table:: OCC capture pulses over 64 tclk phases, routed netlist of 21415d0
    :header-rows: 1
    :widths: 16 12 12 12 34 14
 

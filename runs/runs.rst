@@ -23,6 +23,8 @@ Run                    Commit   Stage reached       fclk WNS  mclk WNS  TNS     
 `SRAM grid straps`_    c6c6eb1  layout sign-off     +7.8 ps   --        --       +1.5 ps   0         2      --
 `third whole run`_     0951b3e  whole sign-off      +20.0 ps  --        --       +4.7 ps   2         --     --
 `gate clones`_         9503dc0  layout sign-off     +8.6 ps   --        --       +3.0 ps   1         0      --
+`clean checkout`_      21415d0  whole sign-off      +8.6 ps   --        --       +3.0 ps   1         0      --
+`grid on M8 and M9`_   --       layout sign-off     +15.7 ps  --        --       -1.7 ps   1         0      --
 =====================  =======  ==================  ========  ========  =======  ========  ========  =====  ======
 
 Area is the synthesized cell area with the eight SRAMs, in um2. Overflow is the router's global-route overflow
@@ -33,7 +35,9 @@ both fast clocks) and the worst hold of any mode, and for the whole sign-off run
 markers beyond the rules that stock blocks break too (the first whole run did not reach the deck). A layout
 sign-off is ``signoff run --only`` with every check that reads the layout but ``exceptions``. The wide trunk wires
 were a trial on the tree of 9108781 that was not committed, and its DRC figure is the router's. From 0951b3e on,
-overflow is the count of tracks short in the last report of the global route stage.
+overflow is the count of tracks short in the last report of the global route stage. The grid on M8 and M9 was a
+trial on the synthesized netlist of 21415d0 that was not committed. Its setup figure is the router's on the ECO's
+extraction, its hold figure the sign-off's, and its DRC figure the router's.
 
 RTL freeze
 ----------
@@ -56,4 +60,6 @@ on a die of 318.6 by 159.3 um. Later RTL changes need a reason from a report, a 
 .. _SRAM grid straps: grid_and_clock_pins.rst#results
 .. _third whole run: gate_clones.rst#third-whole-run
 .. _gate clones: gate_clones.rst
+.. _clean checkout: clean_checkout.rst
+.. _grid on M8 and M9: grid_and_clone_proofs.rst#power-grid
 

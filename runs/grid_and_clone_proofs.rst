@@ -1,0 +1,120 @@
+Power grid on M8 and M9, and the proof of the clock gate clones
+===============================================================
+
+Two items stayed open after the layout of 9503dc0: the grid carried sparse M7 straps besides its M8 and M9
+straps, and our own proof of the clock gate clones ended inconclusive. Both were worked on beside the whole run
+from a clean checkout (``clean_checkout.rst``), on copies of its synthesis and global placement.
+
+Power grid
+----------
+
+The specification puts the power grid on M8 and M9 and the signals on M1 to M7. The rails on M1 and M2 run east
+to west, as M8 does, so only M9 crosses them above M2. The grid of 21415d0 reached M8 through M7 straps (0.544 um
+every 12 um for each net), and the first attempt to go without them, stacks from M2 straight to M8, stopped the
+grid builder (PDN-0179, ``gate_clones.rst``).
+
+=========  ==================================================  =============================================
+Attempt    Grid                                                Result
+=========  ==================================================  =============================================
+1          M2 to M8 stacks, M8 and M9 straps over the core     PDN-0179 (``gate_clones.rst``)
+2          M2 to M9 stacks, M8 and M9 straps over the core     PDN-0179: the builder still looks for a layer
+                                                               above M2 that crosses the rails next in order
+3          M2 to M9 stacks three cuts across, M9 straps over   built and routed; 54 router markers, all V8
+           the core, M8 straps only over the SRAMs             cut spacing beside two SRAMs
+4          as 3, without the V8 cuts of six rail stacks that   built and routed with no router marker
+           end under an SRAM's M8 strap
+=========  ==================================================  =============================================
+
+In attempt 3 the core grid keeps M1, M2 and M9, and the SRAM grid carries the M8 straps over each SRAM, which
+cross the SRAM's M5 straps, and joins them to M9. The stacks from the rails to M9 were first two cuts across, as
+the stacks to M7 had been. The via definitions of that floorplan give an M8 piece of 138 by 40 nm, 0.0055 um2,
+while the layer's minimum area is 0.00752 um2, so the stacks were made three cuts across (236 by 40 nm) before
+anything was routed. Their M7 piece is then 188 nm wide, which is not an even multiple of 32 nm.
+
+Routed, that grid left 54 markers, all V8 cut spacing on VDD and VSS, at x = 50.2 um and x = 128.2 um, just west
+of ``u_bank0.u_sram_high`` and ``u_bank1.u_sram_high``. Neither SRAM has an M9 strap of each net above it (an
+SRAM is 8.36 um wide and each net's M9 straps repeat every 12 um), so the grid builder lengthened one M8 strap of
+each past the SRAM's edge to the next M9 strap. Rail stacks end under that lengthened strap, and their V8 cuts
+stand beside the strap's own 14 by 14 array. In attempt 4 the trial's power script removed, after the grid
+builder, the V8 cuts of the rail stacks that end inside an M8 strap of their own net, which the strap's array
+already joins to M9 (three stacks a net in this floorplan). The router then left no marker. The grid commands of
+attempts 3 and 4 differ from those of 21415d0 in these lines::
+
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 12 -offset 4
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M9} -max_columns 3 -cut_pitch 0.078
+  ...
+  add_pdn_stripe -grid sram -layer M8 -width 1.6 -spacing 4.4 -pitch 12 -offset 2
+  add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
+
+The flow of attempt 4, on the synthesized netlist of 21415d0, gave:
+
+==============================================  ======================  ======================
+Figure                                          21415d0 (M7 straps)     attempt 4
+==============================================  ======================  ======================
+functional setup on the ECO's extraction        -49.9 ps, +8.0 ps       +15.7 ps, nothing to
+(before and after the setup ECO)                after the ECO           mend
+shift hold on the ECO's extraction, SS / FF     +20.1 / +4.8 ps         +25.4 / +0.3 ps
+router markers after detailed route             0                       0
+==============================================  ======================  ======================
+
+With M7 free of straps, the router met functional setup on its own, where 21415d0 needed the setup ECO. The
+sign-off command judged the layout with ``signoff run --only lvs,parasitics,electrical,power,slack,corners,ir,
+drc,routing -j 3`` (after size, placement, grid and macros had passed in an earlier run that the kernel ended
+for memory)::
+
+  PASS  lvs, power, parasitics, electrical, corners
+  FAIL  ir     0 of 2 items passed
+          fail drop/VDD: 15.758 % (at most 3), 110 mV at u_bank0.u_sram_high.u_macro (56.245, 79.512)
+          fail drop/VSS: 14.263 % (at most 3), 99.8 mV at u_bank1.u_sram_high.u_macro (133.735, 79.896)
+  FAIL  slack  62 of 63 items passed
+          fail hold/shift/FF: -0.001703 ns (at least 0), u_channel3.u_command_fifo.storage[1][22]$_DFFE_PP_/QN
+               to u_channel3.cmd_addr[17]$_DFFE_PP_/D; 1 of 84904 endpoints miss
+
+The drop sits at the SRAMs. In the sign-off's node voltages, four SRAMs read 0.590 to 0.614 V on VDD and six
+read 77 to 100 mV on VSS, while the others, and all eight on 21415d0, stay within 16 mV of their rail. With M8
+straps across the core, each SRAM's M8 straps reached every M9 strap of their net along the die. Over the SRAM
+alone they reach only the M9 straps above its 8.36 um width, at most one a net and sometimes none, so the SRAM's
+whole current crosses one via array or runs along a lengthened strap. Rails that ended under such a strap, whose
+V8 cuts attempt 4 removed, drop with it (0.637 V at x = 50.0 um beside ``u_bank0.u_sram_high``). The hold miss is
+a short path inside channel 3's command FIFO that the ECO stage does not see on its own extraction.
+
+The grid of 21415d0 stays, with its M7 straps, and ``power_grid_layers`` stays in ``signoff/pending`` as a miss
+after four attempts. A next attempt needs M8 straps that run on past the SRAMs to several M9 straps of each net,
+which brings back the grid builder's demand for a layer over the rails that crosses them (attempts 1 and 2). It
+could be drawn without the builder: M8 straps across the SRAM row only, joined to every M9 strap, with the rails
+reaching M9 as in attempt 3. That has not been tried.
+
+Clock gate clones
+-----------------
+
+The tree stage clones each clock gate whose sinks lie more than 30 um apart (``flow/clock_gate_clones.tcl``).
+``make clone-equivalence`` makes the same clones on the globally placed netlist and proves the result.
+
+==========  ===================================================  ===========================================
+Attempt     Proof                                                Result
+==========  ===================================================  ===========================================
+1           clones against the RTL, as ``make equivalence``      INCONCLUSIVE after 17 minutes: no relation
+            proves the netlist without clones                    found for 2,377 registers of the RTL
+2           as 1, with cloned gates allowed                      INCONCLUSIVE, the same 2,377 registers
+3           as 1, after the three resets                         INCONCLUSIVE at the end of its one hour
+                                                                 budget, no relation found
+4           clones against the netlist they were made in,        EQUIVALENT in 4 s, register by register,
+            register by register, cloned gates allowed           certificate checked
+==========  ===================================================  ===========================================
+
+Attempts 1 to 3 compare a netlist with 3,283 clones of its clock gates (3,486 gates where it had 203) with the
+word-level RTL, and the tool has to find a relation for every register behind them at once. One search process
+of attempt 3 was ended by the kernel for memory while other runs shared the machine, and the tool went on without
+it. Attempt 4 splits the proof in two.
+``make equivalence`` (in CI) proves the globally placed netlist equal to the RTL, and the clones are then proved
+equal to that netlist with the registers paired by name. ``cloned_gates: allow`` takes a clone and its original
+to power up alike, which holds here because a clone takes its original's clock, enable and test enable.
+
+The proof of attempt 4 fails on a broken clone. With the enable of ``u_channel0.u_read_data_gate.u_cell_clone1``
+moved to the enable of the write data gate, and, in a second copy, with ``u_channel0.beat_data[100]`` moved from
+that clone to a clone of the write data gate, each run ended ``INCONCLUSIVE (exit 2)``, with the clones unpaired,
+and the script failed.
+
+``make clone-equivalence`` now runs attempt 4 and then attempt 1, and fails unless both pass. The direct proof
+stays a listed miss (``clone_equivalence`` in ``signoff/pending``).
