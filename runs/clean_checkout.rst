@@ -74,7 +74,16 @@ check (``bench.rst``).
 Record renewed
 --------------
 
-The renewal started on the same layout at 06:10 and had not ended when this record was first written.
+``signoff run signoff/julgoldite_ilc.toml -j 8 --only placement,constrained,exceptions,power,routing --record``
+ran on the same layout from 06:10 to 08:07 and passed its five checks::
+
+  PASS  placement, power, exceptions, constrained, routing
+  SIGNOFF PARTIAL julgoldite_ilc (not signed off): 5 passed; not applicable: record
+
+It rewrote the five figures of ``signoff.csv`` (cell area 27,787 um2, excepted endpoints 27,628, workload power
+133.97 mW, timed endpoints 259,046, wire length 2,437,570 um). The slack figures in the file are still those of
+6ab98da (setup +13.1 ps, hold -11.4 ps); this run's +8.6 ps and +3.0 ps lie within their 2% of the period, so the
+record check passes them. A whole run has not been made since the renewal.
 
 Not run
 -------

@@ -63,7 +63,7 @@ sign-off command judged the layout with ``signoff run --only lvs,parasitics,elec
 drc,routing -j 3`` (after size, placement, grid and macros had passed in an earlier run that the kernel ended
 for memory)::
 
-  PASS  lvs, power, parasitics, electrical, corners
+  PASS  lvs, power, parasitics, electrical, corners, routing, drc
   FAIL  ir     0 of 2 items passed
           fail drop/VDD: 15.758 % (at most 3), 110 mV at u_bank0.u_sram_high.u_macro (56.245, 79.512)
           fail drop/VSS: 14.263 % (at most 3), 99.8 mV at u_bank1.u_sram_high.u_macro (133.735, 79.896)
@@ -71,7 +71,8 @@ for memory)::
           fail hold/shift/FF: -0.001703 ns (at least 0), u_channel3.u_command_fifo.storage[1][22]$_DFFE_PP_/QN
                to u_channel3.cmd_addr[17]$_DFFE_PP_/D; 1 of 84904 endpoints miss
 
-The drop sits at the SRAMs. In the sign-off's node voltages, four SRAMs read 0.590 to 0.614 V on VDD and six
+Setup came out at +28.2 ps (+8.6 ps on 21415d0), and the deck found nothing beyond the rules that stock blocks
+break in its 103 windows, so the three-cut stacks pass the width and area rules. The drop sits at the SRAMs. In the sign-off's node voltages, four SRAMs read 0.590 to 0.614 V on VDD and six
 read 77 to 100 mV on VSS, while the others, and all eight on 21415d0, stay within 16 mV of their rail. With M8
 straps across the core, each SRAM's M8 straps reached every M9 strap of their net along the die. Over the SRAM
 alone they reach only the M9 straps above its 8.36 um width, at most one a net and sometimes none, so the SRAM's

@@ -24,7 +24,7 @@ Run                    Commit   Stage reached       fclk WNS  mclk WNS  TNS     
 `third whole run`_     0951b3e  whole sign-off      +20.0 ps  --        --       +4.7 ps   2         --     --
 `gate clones`_         9503dc0  layout sign-off     +8.6 ps   --        --       +3.0 ps   1         0      --
 `clean checkout`_      21415d0  whole sign-off      +8.6 ps   --        --       +3.0 ps   1         0      --
-`grid on M8 and M9`_   --       layout sign-off     +15.7 ps  --        --       -1.7 ps   1         0      --
+`grid on M8 and M9`_   --       layout sign-off     +28.2 ps  --        --       -1.7 ps   1         0      --
 =====================  =======  ==================  ========  ========  =======  ========  ========  =====  ======
 
 Area is the synthesized cell area with the eight SRAMs, in um2. Overflow is the router's global-route overflow
@@ -36,8 +36,8 @@ markers beyond the rules that stock blocks break too (the first whole run did no
 sign-off is ``signoff run --only`` with every check that reads the layout but ``exceptions``. The wide trunk wires
 were a trial on the tree of 9108781 that was not committed, and its DRC figure is the router's. From 0951b3e on,
 overflow is the count of tracks short in the last report of the global route stage. The grid on M8 and M9 was a
-trial on the synthesized netlist of 21415d0 that was not committed. Its setup figure is the router's on the ECO's
-extraction, its hold figure the sign-off's, and its DRC figure the router's.
+trial on the synthesized netlist of 21415d0 that was not committed. Its DRC figure is the router's, and it was judged
+by ``signoff run --only`` without clocks, exceptions and the function checks.
 
 RTL freeze
 ----------
