@@ -117,5 +117,7 @@ moved to the enable of the write data gate, and, in a second copy, with ``u_chan
 that clone to a clone of the write data gate, each run ended ``INCONCLUSIVE (exit 2)``, with the clones unpaired,
 and the script failed.
 
-``make clone-equivalence`` now runs attempt 4 and then attempt 1, and fails unless both pass. The direct proof
+``make clone-equivalence`` now runs attempt 4 and then attempt 1, and fails unless both pass. In a clean clone of
+8c23f2d, after CI had built its global placement, it ran from 08:02 to 08:19: attempt 4 ended EQUIVALENT, attempt
+1 INCONCLUSIVE, and the target failed. The direct proof
 stays a listed miss (``clone_equivalence`` in ``signoff/pending``).
