@@ -169,7 +169,7 @@ Clone equivalence
 
 The sign-off's ``equiv`` and ``rtl`` checks proved the routed netlist of 82bb1fe, with its clones, equal to the
 synthesized netlist and to the RTL. Our own proof (``make clone-equivalence``: the clones made on the globally
-placed netlist and compared with the RTL by the equivalence tool) ended INCONCLUSIVE after 600 s: no relation
+placed netlist and compared with the RTL by the equivalence tool) ended without a verdict after 600 s: no relation
 between 2,377 registers behind the cloned gates was found. The same proof on the netlist without clones passes in
 CI. This is listed as a miss of our own check.
 

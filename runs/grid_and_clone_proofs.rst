@@ -95,29 +95,27 @@ The tree stage clones each clock gate whose sinks lie more than 30 um apart (``f
 ==========  ===================================================  ===========================================
 Attempt     Proof                                                Result
 ==========  ===================================================  ===========================================
-1           clones against the RTL, as ``make equivalence``      INCONCLUSIVE after 17 minutes: no relation
+1           clones against the RTL, as ``make equivalence``      no verdict after 17 minutes: no relation
             proves the netlist without clones                    found for 2,377 registers of the RTL
-2           as 1, with cloned gates allowed                      INCONCLUSIVE, the same 2,377 registers
-3           as 1, after the three resets                         INCONCLUSIVE at the end of its one hour
+2           as 1, with cloned gates allowed                      no verdict, the same 2,377 registers
+3           as 1, after the three resets                         no verdict at the end of its one hour
                                                                  budget, no relation found
-4           clones against the netlist they were made in,        EQUIVALENT in 4 s, register by register,
+4           clones against the netlist they were made in,        proved equal in 4 s, register by register,
             register by register, cloned gates allowed           certificate checked
 ==========  ===================================================  ===========================================
 
 Attempts 1 to 3 compare a netlist with 3,283 clones of its clock gates (3,486 gates where it had 203) with the
 word-level RTL, and the tool has to find a relation for every register behind them at once. One search process
 of attempt 3 was ended by the kernel for memory while other runs shared the machine, and the tool went on without
-it. Attempt 4 splits the proof in two.
-``make equivalence`` (in CI) proves the globally placed netlist equal to the RTL, and the clones are then proved
-equal to that netlist with the registers paired by name. ``cloned_gates: allow`` takes a clone and its original
+it. Attempt 4 splits the proof in two. ``make equivalence`` (in CI) proves the globally placed netlist equal to the RTL, and the clones are then proved
+equal to that netlist with the registers paired by name. Allowing cloned gates takes a clone and its original
 to power up alike, which holds here because a clone takes its original's clock, enable and test enable.
 
 The proof of attempt 4 fails on a broken clone. With the enable of ``u_channel0.u_read_data_gate.u_cell_clone1``
 moved to the enable of the write data gate, and, in a second copy, with ``u_channel0.beat_data[100]`` moved from
-that clone to a clone of the write data gate, each run ended ``INCONCLUSIVE (exit 2)``, with the clones unpaired,
+that clone to a clone of the write data gate, each run ended without a verdict, with the clones unpaired,
 and the script failed.
 
 ``make clone-equivalence`` now runs attempt 4 and then attempt 1, and fails unless both pass. In a clean clone of
-8c23f2d, after CI had built its global placement, it ran from 08:02 to 08:19: attempt 4 ended EQUIVALENT, attempt
-1 INCONCLUSIVE, and the target failed. The direct proof
-stays a listed miss (``clone_equivalence`` in ``signoff/pending``).
+8c23f2d, after CI had built its global placement, it ran from 08:02 to 08:19: attempt 4 proved the clones equal,
+attempt 1 ended without a verdict, and the target failed. The direct proof stays a listed miss (``clone_equivalence`` in ``signoff/pending``).
