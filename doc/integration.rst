@@ -155,7 +155,8 @@ The block's grid has M1 and M2 rails, sparse straps on M7 and straps on M8 and M
 stand for the chip's bumps: a 16 um supply pin on M9 every 40 um for each net. The M7 straps carry the rails up
 to M8, because the router's grid builder could not join the M2 rails to M9 directly. The block keeps its static IR drop within 3% on each rail, counting each SRAM at 3 mW. That is the block's
 share, and the drop of the chip's grid adds to it. The 3 mW per SRAM rests on a typical-only SRAM model and is
-an estimate.
+an estimate. In the whole sign-off run on 21415d0 the workload of the testbench drew 134.0 mW at TT, 72.4 mW of
+it in the SRAMs, and the worst static drop was 2.68% on VDD and 2.54% on VSS.
 
 Hand-off views
 ==============
@@ -272,6 +273,29 @@ input of
 the counter stays at zero and the gate stays open for the whole capture window. The ``u_fclk_occ`` row reads 0
 of 64 captures with 1968 pulses (30 or 31 in each capture, and clipped phases in 32 captures, where ``scan_en``
 rises under the running clock) and FAIL, and the check ends with 66 passed, 64 failed.
+
+Open items
+==========
+
+The block is not signed off. These items stand in ``signoff/pending`` of the repository:
+
+.. list-table:: Open items, whole run on 21415d0
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - State
+   * - sign-off verdict
+     - Every check that judges the design passed. The run failed its record check on figures of an older layout,
+       which were renewed afterwards, and no whole run has been made since.
+   * - power grid layers
+     - The grid carries sparse M7 straps (0.544 um every 12 um for each net) besides its M8 and M9 straps, so M7
+       gives about 9% of its tracks to the supply. The chip sees no difference at the block's pins.
+   * - clock gate clone proof
+     - Our direct proof of the clones against the RTL has no verdict. The clones are proved against the netlist
+       they were made in, and the sign-off's equivalence checks passed on the routed netlist.
+   * - SRAM model
+     - Timing, power and IR drop of the SRAMs rest on a typical-only model and are estimates.
 
 Building
 ========
