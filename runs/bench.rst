@@ -5,20 +5,20 @@ The sign-off command's bench and mutant checks ran in a clean clone of commit 1c
 (``--only lock,design,bench,mutants``). All twelve runs ended in BENCH PASS in Verilator, 33 s together for the
 build and the runs.
 
-==========================================  ========  ===========
-Figure                                      Measured  Limit
-==========================================  ========  ===========
-read beats per cycle (workload)             1.000     at least 0.98
-write beats per cycle (workload)            1.000     at least 0.98
-request latency, fclk cycles                10.2      at most 12
-return latency, fclk cycles                 9.9       at most 11
-eight-beat read round trip, fclk cycles     110.0     set by the channel model's latency (72 mclk)
-reads to random channels (R10)              0.955     reported
-writes to random channels (R11)             0.857     reported
-four IDs writing in step (R6)               0.743     reported
+==========================================  ===============  =============
+Figure                                      Measured         Limit
+==========================================  ===============  =============
+read beats per cycle (workload)             1.000            at least 0.98
+write beats per cycle (workload)            1.000            at least 0.98
+request latency, fclk cycles                10.2             at most 12
+return latency, fclk cycles                 9.9              at most 11
+eight-beat read round trip, fclk cycles     110.0            set by the channel model's latency (72 mclk)
+reads to random channels (R10)              0.955            reported
+writes to random channels (R11)             0.857            reported
+four IDs writing in step (R6)               0.743            reported
 reads and writes at once (R14)              1.000 and 1.000  reported
-reads with 12 outstanding                   0.810     reported
-==========================================  ========  ===========
+reads with 12 outstanding                   0.810            reported
+==========================================  ===============  =============
 
 The last figure comes from the fabric master holding itself to 12 reads in flight, since the bench cannot change
 ``OUTSTANDING_READS``. It agrees with the plan's 96 of 110 beats and is why the parameter stays at 16: 12 would
@@ -64,6 +64,12 @@ to the specification can catch them:
 * ``ilc_read_tracker.sv:266``, port 0's lane for channel 2 keeping its rotation start through a fabric reset
   instead of starting again at entry 0. The start also only chooses among waiting fragments of different IDs. With
   one read at a time there is only one to choose, so neither the order within an ID nor the latency figures move.
+
+At a release only the design's own bench counts. In the release run on 0c57ac9 (``release.rst``) the whole draw
+then caught 26 of 30 (86.7%, bar 85%). The fifth survivor there, ``ilc_occ.sv:32``, keeps the fabric OCC's pulse
+enable at 1 outside capture, and only the capture run of the test-mode bench (``tests/ilc_test_mode_tb.sv``)
+catches it. The design's own bench runs with ``test_mode`` low throughout, so it cannot tell the OCC's capture
+behaviour. It stays listed here as a miss of that bench.
 
 Coverage at ae4a88b over all runs of both benches: 100% of lines (1,836) and 99.6% of branches (751 of 754). The
 three open branches are an unreachable arm in the issue stage and two arms of the station that guard against late
