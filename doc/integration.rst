@@ -38,7 +38,7 @@ allows at most 350 ps from each clock pin to the farthest flop or SRAM pin, with
 level with the channel band, and ``rclk`` and ``tclk`` at the middle of the west edge. The chip's tree balances the
 fabric and channel logic on its side against the insertion delay given in the block's timing views:
 
-.. list-table:: Clock latency to the latest sink, routed layout of 21415d0 built from a clean checkout (``make clock-report CLOCK_STAGE=final``)
+.. list-table:: Clock latency to the latest sink, routed layout of the release 0c57ac9 built from a clean checkout (``make clock-report CLOCK_STAGE=final``)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -215,8 +215,9 @@ the OCC table and the manifest. A timer session reads ``final.odb`` with the SS 
 functional SDC and measures setup and hold at five inputs and clock-to-output at five outputs, one of each in
 every domain. The SS Liberty, read at zero slew and at the SDC's load, must agree within 2 ps. Its tables carry
 two decimals and are read between load points by linear interpolation, while a real mismatch, such as the
-driving cell left in or the uncertainty counted twice, moves an arc by 8 ps or more. On the layout of commit
-21415d0, built from a clean checkout, all 14 items passed, and the largest difference was 0.76 ps, as on 9503dc0. On the earlier
+driving cell left in or the uncertainty counted twice, moves an arc by 8 ps or more. On the layout of the
+release 0c57ac9, built from a clean checkout, all 14 items passed, and the largest difference was 0.76 ps, as on
+21415d0 and 9503dc0. On the earlier
 layout of c6c6eb1 a copy of the hand-off with one pin (``fab0_awvalid``) taken out of the LEF failed in the LEF item (2865 pins against 2866) and in the
 manifest.
 
@@ -230,10 +231,10 @@ OCC results
 The hand-off requires exactly two full-period pulses per capture and no clipped pulse over 64 phase offsets of
 ``tclk``, in zero-delay simulation of the routed netlist. A phase shorter than half the PLL period less 1 ps
 counts as clipped. ``make handoff`` runs ``checks/occ_check.py`` on the hand-off netlist and writes the table.
-On the layout of commit 21415d0, built from a clean checkout, it gave (130 passed, 0 failed), as it had on 9503dc0
-and c6c6eb1:
+On the layout of the release 0c57ac9, built from a clean checkout, it gave (130 passed, 0 failed), as it had on
+21415d0, 9503dc0 and c6c6eb1:
 
-.. list-table:: OCC capture pulses over 64 tclk phases, routed netlist of 21415d0
+.. list-table:: OCC capture pulses over 64 tclk phases, routed netlist of the release 0c57ac9
    :header-rows: 1
    :widths: 16 12 12 12 34 14
 
@@ -277,17 +278,16 @@ rises under the running clock) and FAIL, and the check ends with 66 passed, 64 f
 Open items
 ==========
 
-The block is not signed off. These items stand in ``signoff/pending`` of the repository:
+The release 0c57ac9 is signed off: ``make signoff`` from a clean checkout and the release run of the sign-off
+command both ended SIGNOFF PASS. These items stay open, and the first two stand in ``signoff/pending`` of the
+repository:
 
-.. list-table:: Open items, whole run on 21415d0
+.. list-table:: Open items of the release 0c57ac9
    :header-rows: 1
    :widths: 28 72
 
    * - Item
      - State
-   * - sign-off verdict
-     - Every check that judges the design passed. The run failed its record check on figures of an older layout,
-       which were renewed afterwards, and no whole run has been made since.
    * - power grid layers
      - The grid carries sparse M7 straps (0.544 um every 12 um for each net) besides its M8 and M9 straps, so M7
        gives about 9% of its tracks to the supply. The chip sees no difference at the block's pins.
