@@ -75,7 +75,8 @@ of ``bench.rst``.
 Not run
 -------
 
-``.ci/run`` was not run on 0c57ac9 in a clean clone. The commits after 8c23f2d change only documents, the
-recorded figures and the pending list, and 8c23f2d passed 9 of 9 in 17 minutes 46 seconds. The two own items of
+``.ci/run`` was not run on 0c57ac9 itself. It ran on fe308a2, whose only change to a script after 0c57ac9 is
+that ``.ci/run`` installs pytest from the system's packages, in a clean clone with an empty HOME, and passed 9 of
+9 in 26 minutes 37 seconds (15:14 to 15:41 on 2026-12-24, beside ``make signoff`` of another clone). The two own items of
 ``signoff/pending`` (``power_grid_layers`` and ``clone_equivalence``) are not judged by the sign-off command and
 stay open, each with its attempts in ``grid_and_clone_proofs.rst``.
