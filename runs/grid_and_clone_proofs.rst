@@ -102,6 +102,10 @@ Attempt     Proof                                                Result
                                                                  budget, no relation found
 4           clones against the netlist they were made in,        proved equal in 4 s, register by register,
             register by register, cloned gates allowed           certificate checked
+5           as 1, with every clock gate read as the enable of    no verdict after 18 minutes, the same 2,377
+            its registers                                        registers
+6           as 1, register by register with cloned gates         no verdict after 4 minutes: the registers do
+            allowed                                              not pair one to one
 ==========  ===================================================  ===========================================
 
 Attempts 1 to 3 compare a netlist with 3,283 clones of its clock gates (3,486 gates where it had 203) with the
@@ -118,4 +122,12 @@ and the script failed.
 
 ``make clone-equivalence`` now runs attempt 4 and then attempt 1, and fails unless both pass. In a clean clone of
 8c23f2d, after CI had built its global placement, it ran from 08:02 to 08:19: attempt 4 proved the clones equal,
-attempt 1 ended without a verdict, and the target failed. The direct proof stays a listed miss (``clone_equivalence`` in ``signoff/pending``).
+attempt 1 ended without a verdict, and the target failed.
+
+Attempts 5 and 6 ran by hand on 2026-12-24, on the clones of the globally placed netlist of fe308a2, each with the
+job of ``make equivalence`` and one change (the tool's lines are in ``tools/log_excerpts.rst``). Reading each
+clock gate as the enable of its registers should let a clone stand for the same enable as its original, but the
+tool still found no relation for the 2,377 registers and counted 3,345 registers of the netlist, the clones'
+latches among them, without a partner. Pairing registers by name fails before any search, since synthesis
+merges and copies registers of the RTL, so the two sides do not pair one to one even without clones. Neither
+change is kept. The direct proof stays a listed miss (``clone_equivalence`` in ``signoff/pending``).
