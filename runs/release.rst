@@ -72,6 +72,25 @@ caught only by the second bench of the same top (``tests/ilc_test_mode_tb.sv``, 
 does not count. The control draw catches 19 of 20 with the design's bench alone. The other survivors are the four
 of ``bench.rst``.
 
+Rebuilt on a replaced machine
+-----------------------------
+
+The build machine was replaced after the release, so ``make signoff`` ran once more, in a fresh clone of
+fe308a2 (whose flow and check scripts equal 0c57ac9's) with an empty build folder, from 15:13 to 18:47 on
+2026-12-24. CI and two short trials shared the machine, which stretched the sign-off command's exception audit,
+and the flow reached the GDS at 15:51. It ended with exit status 0::
+
+  SIGNOFF PASS julgoldite_ilc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  clock trees: PASS
+  SLVT share: PASS
+  routed-checks: 3 passed, 0 failed
+
+The worst paths and every figure came out as in the release run above: setup +8.64 ps from ``fab0_rready``,
+hold +29.1 and +10.2 ps (func, SS and FF), +17.9 and +3.0 ps (shift), drop 2.68% on VDD and 2.54% on VSS, 134 mW
+at TT, fclk 341.1 / 48.2 ps and mclk 257.7 / 24.7 ps of insertion and skew at SS, and 17.5% SLVT of 156,289
+instances. The floorplan and clock tree pictures drawn from its ``final.def`` equal the committed ones byte for
+byte, so the layout is the release's.
+
 Not run
 -------
 

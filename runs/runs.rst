@@ -26,6 +26,7 @@ Run                    Commit   Stage reached       fclk WNS  mclk WNS  TNS     
 `clean checkout`_      21415d0  whole sign-off      +8.6 ps   --        --       +3.0 ps   1         0      --
 `grid on M8 and M9`_   --       layout sign-off     +28.2 ps  --        --       -1.7 ps   1         0      --
 `release run`_         0c57ac9  whole sign-off      +8.6 ps   --        --       +3.0 ps   1         0      --
+`replaced machine`_    fe308a2  whole sign-off      +8.6 ps   --        --       +3.0 ps   1         0      --
 =====================  =======  ==================  ========  ========  =======  ========  ========  =====  ======
 
 Area is the synthesized cell area with the eight SRAMs, in um2. Overflow is the router's global-route overflow
@@ -64,4 +65,5 @@ on a die of 318.6 by 159.3 um. Later RTL changes need a reason from a report, a 
 .. _clean checkout: clean_checkout.rst
 .. _grid on M8 and M9: grid_and_clone_proofs.rst#power-grid
 .. _release run: release.rst
+.. _replaced machine: release.rst#rebuilt-on-a-replaced-machine
 
