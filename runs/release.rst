@@ -89,7 +89,8 @@ The worst paths and every figure came out as in the release run above: setup +8.
 hold +29.1 and +10.2 ps (func, SS and FF), +17.9 and +3.0 ps (shift), drop 2.68% on VDD and 2.54% on VSS, 134 mW
 at TT, fclk 341.1 / 48.2 ps and mclk 257.7 / 24.7 ps of insertion and skew at SS, and 17.5% SLVT of 156,289
 instances. The floorplan and clock tree pictures drawn from its ``final.def`` equal the committed ones byte for
-byte, so the layout is the release's.
+byte, so the layout is the release's. ``make handoff`` on that build then passed its 14 items, with the largest
+port timing difference 0.76 ps and 64 of 64 captures for each OCC, as before.
 
 Not run
 -------
