@@ -290,7 +290,8 @@ repository:
      - State
    * - power grid layers
      - The grid carries sparse M7 straps (0.544 um every 12 um for each net) besides its M8 and M9 straps, so M7
-       gives about 9% of its tracks to the supply. The chip sees no difference at the block's pins.
+       gives about 9% of its tracks to the supply. The chip sees no difference at the block's pins. A grid with
+       thin M8 straps in their place met the drop limit on a trial layout and is not yet signed off.
    * - clock gate clone proof
      - Our direct proof of the clones against the RTL has no verdict. The clones are proved against the netlist
        they were made in, and the sign-off's equivalence checks passed on the routed netlist.

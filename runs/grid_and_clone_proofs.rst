@@ -86,6 +86,67 @@ which brings back the grid builder's demand for a layer over the rails that cros
 could be drawn without the builder: M8 straps across the SRAM row only, joined to every M9 strap, with the rails
 reaching M9 as in attempt 3. That has not been tried.
 
+Attempt 5: thin M8 straps over the rails
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A strap that covers one rail of its own net and no other needs no layer that crosses the rails. The rails
+alternate between the nets every 0.27 um, so an M8 strap 0.2 um wide (five times the minimum width) centred on a
+VDD rail keeps 0.15 um from the M8 pieces of the VSS stacks on the rails beside it, where the kit's manual asks
+0.12 um. Such straps run the whole width of the core and cross every M9 strap of their net, which ties the M9
+straps together as the 1.6 um straps of 21415d0 did, and the SRAMs' M5 straps join them as before. The grid
+builder still stops when M8 is in the core grid (PDN-0179), but it builds the straps as a second grid of the
+same voltage domain. The lines that differ from attempt 4::
+
+  add_pdn_connect -grid core -layers {M2 M9} -max_columns 3 -cut_pitch 0.078
+  define_pdn_grid -name straps -voltage_domains Core
+  add_pdn_stripe -grid straps -layer M8 -width 0.2 -spacing 0.61 -pitch 1.62 -offset 0.27 -starts_with POWER
+  add_pdn_connect -grid straps -layers {M8 M9} -cut_pitch 0.114
+
+with the core grid's M8 straps and the SRAM grid's own M8 straps gone, so that each net has a strap on every
+third of its rails (93 a net, about a quarter of M8). A loop after the builder removes the V8 cut of each rail
+stack that ends inside a strap of its own net (4,435 of them), as in attempt 4, since the strap's own array to
+the same M9 strap stands within cut spacing of it.
+
+The pitch was chosen by an estimate of the drop at placement (the router's grid analysis with the sign-off's
+resistance per layer and cut, each SRAM at its workload power plus 3 mW as the sign-off takes it, the other
+cells by area). On the same placement it gave 2.31% and 1.92% for the grid of 21415d0 and 15.9% and 14.3% for
+attempt 4, near the sign-off's figures for both, and 2.48% and 2.26% for a strap on every fifth rail against
+1.72% and 1.53% for every third.
+
+The trial ran through the whole flow to the GDS on a synthesis of fe308a2 made on 2026-12-24, at four threads a stage
+in place of eight, so its layout is not the one that the committed scripts would give. Global routing ended with
+2 tracks short (1 on the release), and detailed routing and the ECO stage without a router marker. The sign-off command judged it
+with ``signoff run --only`` in two parts (grid and lvs, then ir, drc, slack, routing and electrical)::
+
+  PASS  grid         7 of 7 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  electrical   19 of 19 items passed
+  FAIL  slack        62 of 63 items passed
+          fail hold/shift/FF: -0.005539 ns (at least 0), u_channel2.u_write_fifo.storage[6][125]$_DFFE_PP_/QN
+               to u_channel2.wdata[125]$_DFF_P_/D; 7 of 85005 endpoints miss, by 0.01904 ns in all
+  PASS  ir           2 of 2 items passed
+  PASS  routing      6 of 6 items passed
+
+==============================================  ======================  ======================
+Figure (sign-off command)                       release (M7 straps)     attempt 5
+==============================================  ======================  ======================
+drop VDD / VSS                                  2.68% / 2.54%           2.91% / 2.18%
+worst drop at                                   clkbuf_leaf_348 (126,   clkbuf_leaf_155 (204,
+                                                71)                     92)
+setup slack, func and capture, SS               +8.6 ps                 +13.4 ps
+hold slack, func, SS / FF                       +29.1 / +10.2 ps        +25.2 / +9.2 ps
+hold slack, shift, SS / FF                      +17.9 / +3.0 ps         +28.0 / -5.5 ps
+DRC beyond stock rules (103 of 512 windows)     0                       0
+==============================================  ======================  ======================
+
+The grid on M8 and M9 alone meets the drop limit, with 0.09 points to spare on VDD. The shift hold miss at FF
+lies, as in attempt 4, inside a channel's write FIFO on a path that the ECO stage does not see short on its own
+extraction. The trial is not adopted yet: that needs the hold ECO to reach that path, ``make signoff`` from a clean checkout
+and a new release, and none of these has been run.
+The checks that this partial run left out (exceptions, clocks, the function checks and the own routed checks)
+were not run on it. ``power_grid_layers`` stays open until a whole run signs the new grid off.
+
 Clock gate clones
 -----------------
 
