@@ -102,7 +102,7 @@ $(FLOW)/routed.odb: $(FLOW)/route.stamp
 
 # functional setup, then hold in scan shift, on the routed wires, mended as an ECO where short
 $(FLOW)/eco.stamp: $(FLOW)/routed.odb $(SDC) flow/libraries.tcl flow/eco_setup.tcl flow/eco.tcl flow/eco_reroute.tcl \
-  flow/sram_pin_strips.tcl tools/tools.mk
+  flow/extract.tcl flow/sram_pin_strips.tcl tools/tools.mk
 $(FLOW)/final.def: $(FLOW)/eco.stamp
 	$(LAYOUT) flow/eco_setup.tcl 2>&1 | tee $(FLOW)/eco_setup.log
 	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(FLOW)/eco.log

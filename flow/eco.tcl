@@ -16,13 +16,30 @@ source flow/eco_reroute.tcl
 set reports $::env(FLOW_DIR)/reports/eco
 file mkdir $reports
 
+# The router's own extraction read a shift path between the two OCCs' trees 11 ps better at FF than the sign-off
+# did (into u_channel2.wdata[125] on a layout without M7 straps), since those paths share no clock wire to cancel
+# the difference. Where the make include names an extraction command, the wires are extracted by it, as the
+# sign-off extracts them, from a DEF of the current layout.
+proc extract_wires {parasitics} {
+  global platform
+  if {![info exists ::env(EXTRACTION)]} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $parasitics
+    return
+  }
+  set stem [file rootname $parasitics]
+  write_def $stem.def
+  set ::env(EXTRACT_DEF) $stem.def
+  set ::env(EXTRACT_SPEF) $parasitics
+  exec {*}$::env(EXTRACTION) > ${stem}_extract.log 2>@1
+}
+
 # The port budgets take the mean clock arrival when the constraints are read, so they are read again once the
 # extracted wires are in.
 proc extracted_hold {name} {
-  global platform corners reports
+  global corners reports
   set parasitics $::env(FLOW_DIR)/eco_$name.spef
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $parasitics
+  extract_wires $parasitics
   foreach corner $corners {
     read_spef -corner $corner $parasitics
   }
