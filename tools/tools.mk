@@ -31,3 +31,7 @@ export CLOCK_TREE_OPTIONS := -max_skew 50
 # A detailed route that has not closed in three and a half hours stops with its markers left, to be judged.
 export DETAIL_ROUTE_OPTIONS := -droute_time_limit 12600
 export ROUTED_REPAIR_HOOK := tools/hooks/routed_repair.tcl
+
+# Wires of the routed layout for the hold ECO, extracted by OpenROAD from a DEF as the sign-off extracts them.
+# The router's own extraction differed from it by up to 11 ps on shift hold at FF.
+export EXTRACTION := openroad -no_splash -no_init -threads 8 -exit flow/extract.tcl
