@@ -13,7 +13,7 @@ SDC := $(sort $(wildcard constraints/*.sdc))
 MODES := func shift capture
 
 .PHONY: synth floorplan global place cts shift-hold clock-report global-route route gds picture-routed handoff signoff ci-flow \
-  picture-floorplan equivalence clone-equivalence floorplan-check model test FORCE
+  picture-floorplan pin-table equivalence clone-equivalence floorplan-check model test FORCE
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -173,6 +173,12 @@ $(FLOW)/picture_floorplan.stamp: $(FLOW)/final.def flow/picture_floorplan.py
 $(FLOW)/floorplan_units.png: $(FLOW)/picture_floorplan.stamp
 	$(KLAYOUT) -zz -r flow/picture_floorplan.py -rd def_file=$(FLOW)/final.def -rd png_file=$@ 2>&1 \
 	  | tee $(FLOW)/picture_floorplan.log
+
+# pin table of the integration notes, from the routed DEF
+pin-table: $(FLOW)/final.def flow/pin_table.py
+	python3 flow/pin_table.py $(FLOW)/final.def --source "the routed final.def of commit $$(git rev-parse --short HEAD)" \
+	  > doc/pins.rst.new
+	mv doc/pins.rst.new doc/pins.rst
 
 # the checks that CI runs on the globally placed design: what every mode leaves untimed is listed and fails
 $(FLOW)/modes.stamp: $(FLOW)/global.odb $(SDC) flow/libraries.tcl flow/check_modes.tcl tools/tools.mk
