@@ -862,11 +862,16 @@ Signals use M1 to M7. The grid has M1 and M2 rails and straps on M8 and M9, fed 
 chip's bumps. Each SRAM counts at 3 mW, 24 mW for the eight, and the static drop must stay within 3% on each
 rail. The chip's grid drop adds to the block's, and the 3% is the block's share of the chip budget.
 
-As built, the grid also has sparse M7 straps (0.544 um every 12 um) that carry the M2 rails up to M8. M8 runs the
-same way as the rails, and with no layer crossing them above M2 the router's grid builder stops (PDN-0179), so M7
-gives up about 9% of its tracks to the supply. Each SRAM is joined from its M4 pins to M5 straps and from those to
-the M8 straps by stacks of two by eight cuts at 80 nm, which keep the M6 and M7 shapes within the deck's width
-rules. The supply pins are 16 um pads on M9, one every 40 um for each net, the two nets staggered by 20 um.
+The rails run east to west, as M8 does, so only M9 crosses them above M2. Each rail reaches every M9 strap of its
+net (1.6 um every 12 um) through a stack of three cuts across. The M8 straps are 0.2 um wide, each centred on a
+rail of its own net, on every third rail of each net (1.62 um apart). A strap of that width keeps 0.15 um from
+the stack pieces on the rails of the other net beside it, where M8 needs 0.12 um, so no layer has to cross the
+rails below it. The router's grid builder stops (PDN-0179) when M8 stands in one grid with rails that nothing
+crosses above M2, so the M8 straps form a second grid of the same voltage domain. Where a rail stack ends inside
+an M8 strap of its own net, its V8 cut is removed, since the strap's own cuts to the same M9 strap stand within
+cut spacing of it. Each SRAM is joined from its M4 pins to M5 straps and from those to the M8 straps above it by
+stacks of two by eight cuts at 80 nm, which keep the M6 and M7 shapes within the deck's width rules. The supply
+pins are 16 um pads on M9, one every 40 um for each net, the two nets staggered by 20 um.
 
 Verification
 ============
