@@ -9,8 +9,9 @@ the project's own checks followed. The whole target ended at 06:02.
 The layout is the one of 9503dc0, rebuilt. The ECO stage logged the same figures as that layout did (functional
 setup on its extraction -49.9 ps before and +8.0 ps after, shift hold +20.1 ps at SS and +4.8 ps at FF, no router
 marker), and the floorplan and clock tree pictures drawn from the new ``final.def`` equal the committed ones byte
-for byte. So ``floorplan_units.png`` (``make picture-floorplan``, in the README) and the picture below
-(``make picture-routed``) show the layout of this run.
+for byte. So the picture below (``make picture-routed``) shows the layout of this run, as did
+``floorplan_units.png`` (``make picture-floorplan``, in the README) until it was drawn again from the layout of
+79de138.
 
 .. image:: routed_clock_trees.png
    :width: 640

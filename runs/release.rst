@@ -9,7 +9,8 @@ followed on the same build from 11:59 to 13:50, with ``make handoff`` beside it 
 
 The layout is the one of 9503dc0 and 21415d0 again. The floorplan and clock tree pictures drawn from this run's
 ``final.def`` (``make picture-floorplan picture-routed``) equal the committed ``floorplan_units.png`` and
-``routed_clock_trees.png`` byte for byte.
+``routed_clock_trees.png`` byte for byte. ``floorplan_units.png`` has since been drawn again from the layout of
+79de138 (``grid_and_clone_proofs.rst``).
 
 Verdicts
 --------

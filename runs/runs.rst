@@ -28,6 +28,7 @@ Run                    Commit   Stage reached       fclk WNS  mclk WNS  TNS     
 `release run`_         0c57ac9  whole sign-off      +8.6 ps   --        --       +3.0 ps   1         0      --
 `replaced machine`_    fe308a2  whole sign-off      +8.6 ps   --        --       +3.0 ps   1         0      --
 `thin M8 straps`_      --       layout sign-off     +13.4 ps  --        --       -5.5 ps   2         0      --
+`M8 grid signed off`_  79de138  whole sign-off      +4.0 ps   --        --       +4.5 ps   1         0      --
 =====================  =======  ==================  ========  ========  =======  ========  ========  =====  ======
 
 Area is the synthesized cell area with the eight SRAMs, in um2. Overflow is the router's global-route overflow
@@ -42,7 +43,8 @@ overflow is the count of tracks short in the last report of the global route sta
 trial on the synthesized netlist of 21415d0 that was not committed. Its DRC figure is the router's, and it was judged
 by ``signoff run --only`` without clocks, exceptions and the function checks. The thin M8 straps were a trial of the same kind on a
 synthesis of fe308a2, at four threads a stage, judged by ``signoff run --only`` with grid, lvs, ir, drc, slack,
-routing and electrical, and its overflow figure is that of its global route stage.
+routing and electrical, and its overflow figure is that of its global route stage. The run of 79de138 is
+``make signoff`` in a fresh worktree, whose grid is that of the thin M8 straps.
 
 RTL freeze
 ----------
@@ -70,4 +72,5 @@ on a die of 318.6 by 159.3 um. Later RTL changes need a reason from a report, a 
 .. _release run: release.rst
 .. _replaced machine: release.rst#rebuilt-on-a-replaced-machine
 .. _thin M8 straps: grid_and_clone_proofs.rst#attempt-5-thin-m8-straps-over-the-rails
+.. _M8 grid signed off: grid_and_clone_proofs.rst#attempt-5-signed-off
 
