@@ -5,8 +5,18 @@ Julgoldite-ILC integration notes
 Julgoldite-ILC is delivered as one hard block for the SoC top. Its die is a 2:1 rectangle of 318.6 by 159.3 um,
 with the fabric pins on the north edge, the channel pins on the south edge, and the ring, clock, reset and test
 pins on the west edge. The east edge has no pins. The block routes its signals on M1 to M7 and carries its power
-straps on M7, M8 and M9, with its supply pins on M9. This note lists what the chip has to provide and connect. The behaviour at the pins is
-specified in the interface document (*Julgoldite-ILC interface*).
+straps on M8 and M9, with its supply pins on M9. This note lists what the chip has to provide and connect. The
+behaviour at the pins is specified in the interface document (*Julgoldite-ILC interface*).
+
+Pins
+====
+
+The signal pins are 2,864 in all: 1,444 on the north edge (port 0 in the west half, port 1 in the east half),
+1,276 on the south edge (channels 0 to 3 from west to east) and 144 on the west edge. North and south pins
+alternate between M5 and M7, and west pins between M4 and M6. The table below is generated from the routed DEF,
+so it gives the pins as built. Positions are pin centres, measured from the die's lower left corner.
+
+.. include:: pins.rst
 
 Clocks
 ======
@@ -38,7 +48,7 @@ allows at most 350 ps from each clock pin to the farthest flop or SRAM pin, with
 level with the channel band, and ``rclk`` and ``tclk`` at the middle of the west edge. The chip's tree balances the
 fabric and channel logic on its side against the insertion delay given in the block's timing views:
 
-.. list-table:: Clock latency to the latest sink, routed layout of the release 0c57ac9 built from a clean checkout (``make clock-report CLOCK_STAGE=final``)
+.. list-table:: Clock latency to the latest sink, routed layout of 79de138 built by ``make signoff`` in a fresh worktree (``make clock-report CLOCK_STAGE=final``)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -47,17 +57,17 @@ fabric and channel logic on its side against the insertion delay given in the bl
      - FF
      - Skew at SS
    * - ``fclk``
-     - 341.1 ps
-     - 233.2 ps
-     - 48.2 ps
+     - 347.8 ps
+     - 232.3 ps
+     - 38.4 ps
    * - ``mclk``
-     - 257.7 ps
-     - 175.5 ps
-     - 24.7 ps
+     - 247.2 ps
+     - 171.0 ps
+     - 32.8 ps
    * - ``rclk``
-     - 346.6 ps
-     - 203.1 ps
-     - 10.6 ps
+     - 352.6 ps
+     - 205.0 ps
+     - 13.9 ps
 
 Resets
 ======
@@ -151,12 +161,13 @@ not tested at speed, because only one fast domain fires per pattern.
 Power
 =====
 
-The block's grid has M1 and M2 rails, sparse straps on M7 and straps on M8 and M9, and it is fed at points that
-stand for the chip's bumps: a 16 um supply pin on M9 every 40 um for each net. The M7 straps carry the rails up
-to M8, because the router's grid builder could not join the M2 rails to M9 directly. The block keeps its static IR drop within 3% on each rail, counting each SRAM at 3 mW. That is the block's
-share, and the drop of the chip's grid adds to it. The 3 mW per SRAM rests on a typical-only SRAM model and is
-an estimate. In the whole sign-off run on 21415d0 the workload of the testbench drew 134.0 mW at TT, 72.4 mW of
-it in the SRAMs, and the worst static drop was 2.68% on VDD and 2.54% on VSS.
+The block's grid has M1 and M2 rails, M8 straps of 0.2 um over every third rail of each net and M9 straps of
+1.6 um every 12 um for each net, and it is fed at points that stand for the chip's bumps: a 16 um supply pin on
+M9 every 40 um for each net. The rails reach M9 through via stacks at every M9 strap of their net. The block
+keeps its static IR drop within 3% on each rail, counting each SRAM at 3 mW. That is the block's share, and the
+drop of the chip's grid adds to it. The 3 mW per SRAM rests on a typical-only SRAM model and is an estimate. In
+the whole sign-off run on 79de138 the workload of the testbench drew 133.1 mW at TT, 72.4 mW of it in the SRAMs,
+and the worst static drop was 2.91% on VDD and 2.18% on VSS.
 
 Hand-off views
 ==============
@@ -215,9 +226,9 @@ the OCC table and the manifest. A timer session reads ``final.odb`` with the SS 
 functional SDC and measures setup and hold at five inputs and clock-to-output at five outputs, one of each in
 every domain. The SS Liberty, read at zero slew and at the SDC's load, must agree within 2 ps. Its tables carry
 two decimals and are read between load points by linear interpolation, while a real mismatch, such as the
-driving cell left in or the uncertainty counted twice, moves an arc by 8 ps or more. On the layout of the
-release 0c57ac9, built from a clean checkout, all 14 items passed, and the largest difference was 0.76 ps, as on
-21415d0 and 9503dc0. On the earlier
+driving cell left in or the uncertainty counted twice, moves an arc by 8 ps or more. On the layout of 79de138 all
+14 items passed, and the largest difference was 0.79 ps (0.76 ps on the release 0c57ac9, 21415d0 and 9503dc0).
+On the earlier
 layout of c6c6eb1 a copy of the hand-off with one pin (``fab0_awvalid``) taken out of the LEF failed in the LEF item (2865 pins against 2866) and in the
 manifest.
 
@@ -231,10 +242,10 @@ OCC results
 The hand-off requires exactly two full-period pulses per capture and no clipped pulse over 64 phase offsets of
 ``tclk``, in zero-delay simulation of the routed netlist. A phase shorter than half the PLL period less 1 ps
 counts as clipped. ``make handoff`` runs ``checks/occ_check.py`` on the hand-off netlist and writes the table.
-On the layout of the release 0c57ac9, built from a clean checkout, it gave (130 passed, 0 failed), as it had on
-21415d0, 9503dc0 and c6c6eb1:
+On the layout of 79de138 it gave (130 passed, 0 failed), as it had on the release 0c57ac9, 21415d0, 9503dc0 and
+c6c6eb1:
 
-.. list-table:: OCC capture pulses over 64 tclk phases, routed netlist of the release 0c57ac9
+.. list-table:: OCC capture pulses over 64 tclk phases, routed netlist of 79de138
    :header-rows: 1
    :widths: 16 12 12 12 34 14
 
@@ -278,20 +289,23 @@ rises under the running clock) and FAIL, and the check ends with 66 passed, 64 f
 Open items
 ==========
 
-The release 0c57ac9 is signed off: ``make signoff`` from a clean checkout and the release run of the sign-off
-command both ended SIGNOFF PASS. These items stay open, and the first two stand in ``signoff/pending`` of the
-repository:
+The figures in this note are those of the layout of 79de138, whose grid lies on M8 and M9 alone. The release
+0c57ac9 was signed off by ``make signoff`` from a clean checkout and by the release run of the sign-off command,
+and differs in its grid, which also has sparse M7 straps (0.544 um every 12 um for each net), and in the figures
+that ``runs/release.rst`` gives. These items stay open, and the clone proof also stands in ``signoff/pending``
+of the repository:
 
-.. list-table:: Open items of the release 0c57ac9
+.. list-table:: Open items
    :header-rows: 1
    :widths: 28 72
 
    * - Item
      - State
-   * - power grid layers
-     - The grid carries sparse M7 straps (0.544 um every 12 um for each net) besides its M8 and M9 straps, so M7
-       gives about 9% of its tracks to the supply. The chip sees no difference at the block's pins. A grid with
-       thin M8 straps in their place met the drop limit on a trial layout and is not yet signed off.
+   * - release
+     - The layout of 79de138 is signed off by ``make signoff`` (SIGNOFF PASS, with the sign-off command given ``--record``) but has had no release run and
+       carries no release tag. Its hand-off views passed the 14 checks of ``make handoff``.
+   * - fclk insertion delay
+     - 347.8 ps at SS, 2.2 ps inside the 350 ps limit, where the release had 341.1 ps.
    * - clock gate clone proof
      - Our direct proof of the clones against the RTL has no verdict. The clones are proved against the netlist
        they were made in, and the sign-off's equivalence checks passed on the routed netlist.
