@@ -184,7 +184,14 @@ narrower band than the other figures. ``make signoff SIGNOFF="signoff run -j 8 -
 build to renew ``signoff.csv`` from 23:56 to 02:25. It ended SIGNOFF PASS, with
 28 checks passed and ``record`` not compared, since that run writes the file, and every figure of the table below
 came out the same. Its SLVT and routed checks passed again, and make kept the clock report of the first run,
-whose inputs had not changed.
+whose inputs had not changed. The last lines of that run::
+
+  PASS  routing      6 of 6 items passed, 8206 s
+  N/A   record       24 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS julgoldite_ilc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Because that run wrote the record instead of comparing with it, the next whole run on this layout (the release
+run) is the first to hold its figures to the renewed ``signoff.csv``.
 
 The project's own checks in the same target passed: clock trees, SLVT share (16.3% of 156,253 instances) and
 ``routed-checks`` (OCC pulses 130 of 130, scan flush 16 of 16 chains, four-state check 50 of 50 outputs).
