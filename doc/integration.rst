@@ -289,11 +289,11 @@ rises under the running clock) and FAIL, and the check ends with 66 passed, 64 f
 Open items
 ==========
 
-The figures in this note are those of the layout of 79de138, whose grid lies on M8 and M9 alone. The release
-0c57ac9 was signed off by ``make signoff`` from a clean checkout and by the release run of the sign-off command,
-and differs in its grid, which also has sparse M7 straps (0.544 um every 12 um for each net), and in the figures
-that ``runs/release.rst`` gives. These items stay open, and the clone proof also stands in ``signoff/pending``
-of the repository:
+The figures in this note are those of release 1.1 (ddac0ba, tag ``v1.1``), the layout of 79de138, whose grid
+lies on M8 and M9 alone. It was signed off by ``make signoff`` in a fresh worktree and by the release run of the
+sign-off command (``runs/release_1_1.rst``). Release 1.0 (0c57ac9) differs in its grid, which also has sparse M7
+straps (0.544 um every 12 um for each net), and in the figures that ``runs/release.rst`` gives. These items stay
+open, and the clone proof also stands in ``signoff/pending`` of the repository:
 
 .. list-table:: Open items
    :header-rows: 1
@@ -301,11 +301,8 @@ of the repository:
 
    * - Item
      - State
-   * - release
-     - The layout of 79de138 is signed off by ``make signoff`` (SIGNOFF PASS, with the sign-off command given ``--record``) but has had no release run and
-       carries no release tag. Its hand-off views passed the 14 checks of ``make handoff``.
    * - fclk insertion delay
-     - 347.8 ps at SS, 2.2 ps inside the 350 ps limit, where the release had 341.1 ps.
+     - 347.8 ps at SS, 2.2 ps inside the 350 ps limit, where release 1.0 had 341.1 ps.
    * - clock gate clone proof
      - Our direct proof of the clones against the RTL has no verdict. The clones are proved against the netlist
        they were made in, and the sign-off's equivalence checks passed on the routed netlist.

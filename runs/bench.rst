@@ -65,8 +65,8 @@ to the specification can catch them:
   instead of starting again at entry 0. The start also only chooses among waiting fragments of different IDs. With
   one read at a time there is only one to choose, so neither the order within an ID nor the latency figures move.
 
-At a release only the design's own bench counts. In the release run on 0c57ac9 (``release.rst``) the whole draw
-then caught 26 of 30 (86.7%, bar 85%). The fifth survivor there, ``ilc_occ.sv:32``, keeps the fabric OCC's pulse
+At a release only the design's own bench counts. In the release runs of 1.0 and 1.1 (``release.rst``,
+``release_1_1.rst``) the whole draw then caught 26 of 30 (86.7%, bar 85%) and the control draw 19 of 20. The fifth survivor there, ``ilc_occ.sv:32``, keeps the fabric OCC's pulse
 enable at 1 outside capture, and only the capture run of the test-mode bench (``tests/ilc_test_mode_tb.sv``)
 catches it. The design's own bench runs with ``test_mode`` low throughout, so it cannot tell the OCC's capture
 behaviour. It stays listed here as a miss of that bench.

@@ -29,6 +29,7 @@ Run                    Commit   Stage reached       fclk WNS  mclk WNS  TNS     
 `replaced machine`_    fe308a2  whole sign-off      +8.6 ps   --        --       +3.0 ps   1         0      --
 `thin M8 straps`_      --       layout sign-off     +13.4 ps  --        --       -5.5 ps   2         0      --
 `M8 grid signed off`_  79de138  whole sign-off      +4.0 ps   --        --       +4.5 ps   1         0      --
+`release 1.1`_         ddac0ba  whole sign-off      +4.0 ps   --        --       +4.5 ps   1         0      --
 =====================  =======  ==================  ========  ========  =======  ========  ========  =====  ======
 
 Area is the synthesized cell area with the eight SRAMs, in um2. Overflow is the router's global-route overflow
@@ -73,4 +74,5 @@ on a die of 318.6 by 159.3 um. Later RTL changes need a reason from a report, a 
 .. _replaced machine: release.rst#rebuilt-on-a-replaced-machine
 .. _thin M8 straps: grid_and_clone_proofs.rst#attempt-5-thin-m8-straps-over-the-rails
 .. _M8 grid signed off: grid_and_clone_proofs.rst#attempt-5-signed-off
+.. _release 1.1: release_1_1.rst
 
