@@ -80,6 +80,8 @@ Not run
 -------
 
 ``make signoff`` did not run again from a clean checkout of ddac0ba, since its flow inputs equal those of 79de138,
-whose build it is. ``.ci/run`` ran on 79de138 in a clean clone and passed 9 of 9 in 23 minutes. The one item of
+whose build it is. ``.ci/run`` ran in a clean clone of 79de138 and passed 9 of 9 in 23 minutes, and again in
+a clean clone of e2c0341, the commit that records this release, with an empty HOME and nothing beside it, where it
+passed 9 of 9 in 22 minutes 15 seconds (05:05 to 05:28 on 2026-12-25). The one item of
 ``signoff/pending`` (``clone_equivalence``) is not judged by the sign-off command and stays open with its
 attempts in ``grid_and_clone_proofs.rst``.
