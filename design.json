@@ -96,7 +96,7 @@
       "+test=reset_min",
       "+test=workload",
       "+test=latency",
-      "+test=ring"
+      "+test=ring,capture"
     ]
   },
   "spec": "doc/spec.rst",

@@ -953,7 +953,8 @@ Testbench
 ---------
 
 The self-checking testbench is written from the interface document by someone other than the RTL's authors. Its
-channel model makes the 110-cycle round trip. Each run is one plusargs entry.
+channel model makes the 110-cycle round trip. Each run is one plusargs entry, and a run may chain routines
+separated by commas.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -983,8 +984,10 @@ channel model makes the 110-cycle round trip. Each run is one plusargs entry.
      - The sustained workload, which prints the two throughput figures and gives the activity for power.
    * - ``+test=latency``
      - The two latency figures and the round trip of an eight-beat read.
-   * - ``+test=ring``
-     - The register map, pass-through timing and error responses.
+   * - ``+test=ring,capture``
+     - The register map, pass-through timing and error responses. Then shift and capture, with the models idle
+       and the scoreboard off. The W beats that port 0 and channel 0 take around each capture show two pulses
+       in the domain that ``test_domain`` selects and none in the other.
 
 Known limitations
 =================

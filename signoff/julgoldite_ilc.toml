@@ -79,10 +79,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# shift and capture, judged at the ports of the RTL
-[[extra_bench]]
-top = "ilc_test_mode_tb"
-files = ["tests/ilc_test_mode_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=capture"]

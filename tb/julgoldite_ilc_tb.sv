@@ -91,12 +91,47 @@ module julgoldite_ilc_tb;
 
   julgoldite_ilc dut (.*);
 
+  // The capture run drives port 0's write address, write data and B ready and channel 0's write ready itself,
+  // while the models stand idle and the scoreboard is off.
+  logic direct_drive = 1'b0;
+  logic direct_awvalid = 1'b0;
+  logic [7:0] direct_awid = '0;
+  logic [39:0] direct_awaddr = '0;
+  logic [7:0] direct_awlen = '0;
+  logic direct_wvalid = 1'b0;
+  logic [255:0] direct_wdata = '0;
+  logic direct_wlast = 1'b0;
+  logic direct_bready = 1'b0;
+  logic direct_channel_wready = 1'b0;
+
+  logic master0_awvalid, master0_wvalid, master0_wlast, master0_bready, model0_wready;
+  logic [7:0] master0_awid, master0_awlen;
+  logic [39:0] master0_awaddr;
+  logic [2:0] master0_awsize;
+  logic [1:0] master0_awburst;
+  logic [255:0] master0_wdata;
+  logic [31:0] master0_wstrb;
+
+  assign fab0_awvalid = direct_drive ? direct_awvalid : master0_awvalid;
+  assign fab0_awid = direct_drive ? direct_awid : master0_awid;
+  assign fab0_awaddr = direct_drive ? direct_awaddr : master0_awaddr;
+  assign fab0_awlen = direct_drive ? direct_awlen : master0_awlen;
+  assign fab0_awsize = direct_drive ? 3'd5 : master0_awsize;
+  assign fab0_awburst = direct_drive ? 2'b01 : master0_awburst;
+  assign fab0_wvalid = direct_drive ? direct_wvalid : master0_wvalid;
+  assign fab0_wdata = direct_drive ? direct_wdata : master0_wdata;
+  assign fab0_wstrb = direct_drive ? '1 : master0_wstrb;
+  assign fab0_wlast = direct_drive ? direct_wlast : master0_wlast;
+  assign fab0_bready = direct_drive ? direct_bready : master0_bready;
+  assign ch0_wready = direct_drive ? direct_channel_wready : model0_wready;
+
   ilc_tb_fabric_master #(.PORT(0)) u_port0 (
     .clk(fclk), .reset_n(rst_fabric_n),
-    .awvalid(fab0_awvalid), .awready(fab0_awready), .awid(fab0_awid), .awaddr(fab0_awaddr), .awlen(fab0_awlen),
-    .awsize(fab0_awsize), .awburst(fab0_awburst), .awlock(fab0_awlock), .awcache(fab0_awcache), .awprot(fab0_awprot),
-    .awqos(fab0_awqos), .wvalid(fab0_wvalid), .wready(fab0_wready), .wdata(fab0_wdata), .wstrb(fab0_wstrb),
-    .wlast(fab0_wlast), .bvalid(fab0_bvalid), .bready(fab0_bready), .bid(fab0_bid), .bresp(fab0_bresp),
+    .awvalid(master0_awvalid), .awready(fab0_awready), .awid(master0_awid), .awaddr(master0_awaddr),
+    .awlen(master0_awlen), .awsize(master0_awsize), .awburst(master0_awburst), .awlock(fab0_awlock),
+    .awcache(fab0_awcache), .awprot(fab0_awprot), .awqos(fab0_awqos), .wvalid(master0_wvalid), .wready(fab0_wready),
+    .wdata(master0_wdata), .wstrb(master0_wstrb), .wlast(master0_wlast), .bvalid(fab0_bvalid), .bready(master0_bready),
+    .bid(fab0_bid), .bresp(fab0_bresp),
     .arvalid(fab0_arvalid), .arready(fab0_arready), .arid(fab0_arid), .araddr(fab0_araddr), .arlen(fab0_arlen),
     .arsize(fab0_arsize), .arburst(fab0_arburst), .arlock(fab0_arlock), .arcache(fab0_arcache), .arprot(fab0_arprot),
     .arqos(fab0_arqos), .rvalid(fab0_rvalid), .rready(fab0_rready), .rid(fab0_rid), .rdata(fab0_rdata),
@@ -116,7 +151,7 @@ module julgoldite_ilc_tb;
   ilc_tb_channel_model #(.CHANNEL(0)) u_channel0 (
     .mclk(mclk), .reset_n(rst_memory_n), .cmd_valid(ch0_cmd_valid), .cmd_ready(ch0_cmd_ready),
     .cmd_write(ch0_cmd_write), .cmd_addr(ch0_cmd_addr), .cmd_len(ch0_cmd_len), .wvalid(ch0_wvalid),
-    .wready(ch0_wready), .wdata(ch0_wdata), .wmask(ch0_wmask), .wlast(ch0_wlast), .rvalid(ch0_rvalid),
+    .wready(model0_wready), .wdata(ch0_wdata), .wmask(ch0_wmask), .wlast(ch0_wlast), .rvalid(ch0_rvalid),
     .rdata(ch0_rdata), .rerr(ch0_rerr), .rlast(ch0_rlast));
 
   ilc_tb_channel_model #(.CHANNEL(1)) u_channel1 (
@@ -2678,21 +2713,251 @@ module julgoldite_ilc_tb;
       check_region_image(2, "ring, migrated region");
     endtask
 
+
   endclass
 
-  // one run per plusargs entry
   bench_sequencer bench;
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("period_ns=%f", fclk_period));
-    u_scoreboard.fclk_period = fclk_period;
-    bench = new();
-    bench.reseed(seed);
-    $display("run %s, seed %0d, fclk period %0.4f ns", test_name, seed, fclk_period);
-    bench.power_on();
-    case (test_name)
+  // Capture run. Its routines stay outside the class, because the simulator passes a pin value that a class
+  // routine writes after a delay through a continuous assignment only at the next clock edge.
+  //
+  // Without chains a shift clocks every flop of the RTL with tclk and opens every clock gate. The
+  // counters keep their values with the ports idle while gated data registers take new data, so this run counts
+  // the beats that port 0 and channel 0 take around each capture and never compares data.
+  logic capture_wvalid = 1'b0;
+  logic capture_channel_ready = 1'b0;
+
+  // test pins change just after a falling tclk edge, where rclk is low too
+  task automatic at_tclk_low();
+    @(negedge tclk);
+    #0.5;
+  endtask
+
+  task automatic enter_shift();
+    at_tclk_low();
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (3) at_tclk_low();
+  endtask
+
+  task automatic leave_test_mode();
+    at_tclk_low();
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    repeat (4) @(posedge fclk);
+  endtask
+
+  // The port inputs take their capture values with the falling scan_en and drop back before it rises.
+  task automatic capture(input logic domain);
+    at_tclk_low();
+    test_domain = domain;
+    at_tclk_low();
+    scan_en = 1'b0;
+    direct_wvalid = capture_wvalid;
+    direct_channel_wready = capture_channel_ready;
+    repeat (40) @(posedge fclk);
+    at_tclk_low();
+    direct_wvalid = 1'b0;
+    direct_channel_wready = 1'b0;
+    scan_en = 1'b1;
+    repeat (2) at_tclk_low();
+  endtask
+
+  // handshakes judged on values sampled just after the previous edge
+  task automatic after_fclk();
+    @(posedge fclk);
+    #0.1;
+  endtask
+
+  task automatic after_mclk();
+    @(posedge mclk);
+    #0.1;
+  endtask
+
+  function automatic logic [255:0] capture_beat(input int index);
+    return {8{32'hC0DE0000 + 32'(index)}};
+  endfunction
+
+  // W beats that port 0 takes until its buffer is full
+  task automatic fill_write_buffer(input int expected, input string what);
+    int taken;
+    int quiet;
+    bit ready;
+    taken = 0;
+    quiet = 0;
+    after_fclk();
+    direct_wvalid = 1'b1;
+    direct_wdata = capture_beat(taken);
+    while (quiet < 30) begin
+      ready = fab0_wready;
+      after_fclk();
+      if (ready) begin
+        taken++;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+      direct_wdata = capture_beat(taken);
+    end
+    direct_wvalid = 1'b0;
+    if (taken != expected) fail($sformatf("capture, %s: port 0 took %0d W beats, expected %0d", what, taken, expected));
+    $display("capture, %s: port 0 took %0d W beats", what, taken);
+  endtask
+
+  task automatic send_write_address(input logic [7:0] id, input logic [39:0] addr, input logic [7:0] len);
+    bit ready;
+    int waited;
+    direct_awvalid = 1'b1;
+    direct_awid = id;
+    direct_awaddr = addr;
+    direct_awlen = len;
+    waited = 0;
+    do begin
+      ready = fab0_awready;
+      after_fclk();
+      waited++;
+    end while (!ready && waited < 1000);
+    direct_awvalid = 1'b0;
+    if (!ready) fail("capture: port 0 never took the write address");
+  endtask
+
+  task automatic expect_write_response(input logic [7:0] id, input logic [1:0] resp, input string what);
+    int waited;
+    waited = 0;
+    while (!fab0_bvalid && waited < 1000) begin
+      after_fclk();
+      waited++;
+    end
+    if (!fab0_bvalid || fab0_bid != id || fab0_bresp != resp) begin
+      fail($sformatf("capture, %s: B valid %0d id %h resp %0d, expected id %h resp %0d", what, fab0_bvalid, fab0_bid,
+                     fab0_bresp, id, resp));
+    end
+    direct_bready = 1'b1;
+    after_fclk();
+    direct_bready = 1'b0;
+    repeat (4) after_fclk();
+  endtask
+
+  // a write to no region, which takes the sixteen buffered beats
+  task automatic drain_write_buffer(input string what);
+    after_fclk();
+    send_write_address(8'h5A, 40'hF0_0000_0000, 8'd15);
+    expect_write_response(8'h5A, 2'b11, what);
+  endtask
+
+  // an eight-beat write to channel 0 whose command is taken and whose first beat waits at the channel port
+  task automatic hold_channel_write();
+    int waited;
+    bit command_taken;
+    after_fclk();
+    direct_channel_wready = 1'b0;
+    send_write_address(8'h21, 40'h00_0010_0000, 8'd7);
+    direct_wvalid = 1'b1;
+    for (int beat = 0; beat < 8; beat++) begin
+      bit ready;
+      direct_wdata = capture_beat(100 + beat);
+      direct_wlast = beat == 7;
+      do begin
+        ready = fab0_wready;
+        after_fclk();
+      end while (!ready);
+    end
+    direct_wvalid = 1'b0;
+    direct_wlast = 1'b0;
+    waited = 0;
+    command_taken = 1'b0;
+    while (!(command_taken && ch0_wvalid) && waited < 500) begin
+      if (ch0_cmd_valid && ch0_cmd_ready && ch0_cmd_write) command_taken = 1'b1;
+      after_mclk();
+      waited++;
+    end
+    if (!(command_taken && ch0_wvalid)) fail("capture: the write never reached channel 0");
+    repeat (40) after_mclk();
+  endtask
+
+  // channel beats of the held write that are left after the capture
+  task automatic release_channel_write(input int expected, input string what);
+    int taken;
+    bit command_seen;
+    taken = 0;
+    command_seen = 1'b0;
+    after_mclk();
+    direct_channel_wready = 1'b1;
+    for (int cycle = 0; cycle < 200; cycle++) begin
+      bit valid;
+      bit last;
+      valid = ch0_wvalid;
+      last = ch0_wlast;
+      if (ch0_cmd_valid) command_seen = 1'b1;
+      after_mclk();
+      if (valid) begin
+        if (last != (taken == expected - 1)) fail($sformatf("capture, %s: wlast %0d on channel beat %0d", what, last,
+                                                           taken));
+        taken++;
+      end
+    end
+    direct_channel_wready = 1'b0;
+    if (command_seen) fail($sformatf("capture, %s: channel 0 presented a command after the capture", what));
+    if (taken != expected) fail($sformatf("capture, %s: channel 0 sent %0d write beats, expected %0d", what, taken,
+                                          expected));
+    $display("capture, %s: channel 0 sent %0d write beats", what, taken);
+    expect_write_response(8'h21, 2'b00, what);
+  endtask
+
+  task automatic test_capture();
+    run_limit = $realtime + 100000.0;
+    u_scoreboard.monitoring = 1'b0;
+    u_channel0.write_ready_percent = 0;
+    direct_drive = 1'b1;
+
+    // buffer depth in function mode
+    fill_write_buffer(16, "function mode");
+    drain_write_buffer("function mode");
+
+    // an fclk capture takes two beats
+    enter_shift();
+    capture_wvalid = 1'b1;
+    capture(1'b0);
+    leave_test_mode();
+    fill_write_buffer(14, "fclk capture");
+    drain_write_buffer("fclk capture");
+
+    // two fclk captures in one shift
+    enter_shift();
+    capture(1'b0);
+    capture(1'b0);
+    leave_test_mode();
+    fill_write_buffer(12, "two fclk captures");
+    drain_write_buffer("two fclk captures");
+
+    // an mclk capture leaves fclk alone
+    enter_shift();
+    capture(1'b1);
+    leave_test_mode();
+    fill_write_buffer(16, "mclk capture");
+    drain_write_buffer("mclk capture");
+
+    // an mclk capture takes two beats at channel 0
+    bench.add_region(0, 28'h0000100, 1, 0, 4'b0001);
+    hold_channel_write();
+    capture_wvalid = 1'b0;
+    capture_channel_ready = 1'b1;
+    enter_shift();
+    capture(1'b1);
+    leave_test_mode();
+    release_channel_write(14, "mclk capture at channel 0");
+
+    // an fclk capture leaves mclk alone
+    hold_channel_write();
+    enter_shift();
+    capture(1'b0);
+    leave_test_mode();
+    release_channel_write(16, "fclk capture at channel 0");
+    direct_drive = 1'b0;
+  endtask
+
+  task automatic run_routine(input string name);
+    case (name)
       "random": bench.test_random();
       "errors": bench.test_errors();
       "collide": bench.test_collide();
@@ -2705,8 +2970,36 @@ module julgoldite_ilc_tb;
       "workload": bench.test_workload();
       "latency": bench.test_latency();
       "ring": bench.test_ring();
-      default: fail($sformatf("unknown run %s", test_name));
+      "capture": test_capture();
+      default: fail($sformatf("unknown routine %s", name));
     endcase
+  endtask
+
+  // one run per plusargs entry
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", fclk_period));
+    u_scoreboard.fclk_period = fclk_period;
+    bench = new();
+    bench.reseed(seed);
+    $display("run %s, seed %0d, fclk period %0.4f ns", test_name, seed, fclk_period);
+    bench.power_on();
+
+    // A run may chain routines, separated by commas. The capture routine leaves the scoreboard off, so it comes last.
+    begin
+      string name;
+      name = "";
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          run_routine(name);
+          name = "";
+        end else begin
+          name = {name, string'(test_name[i])};
+        end
+      end
+    end
     bench.wait_quiet(20000, "end of run");
     finish_run();
   end
