@@ -220,13 +220,18 @@ module julgoldite_ilc_tb;
     end
   end
 
+  // The capture run holds tclk low, as a tester does outside shift, and steps on the low edges it would have.
+  logic tclk_held = 1'b0;
+  event tclk_low;
+
   initial begin
     #2.1;
     forever begin
       #($floor(TCLK_PERIOD * 500.0) / 1000.0);
-      tclk = 1'b1;
+      tclk = !tclk_held;
       #(TCLK_PERIOD - $floor(TCLK_PERIOD * 500.0) / 1000.0);
       tclk = 1'b0;
+      -> tclk_low;
     end
   end
 
@@ -2721,15 +2726,14 @@ module julgoldite_ilc_tb;
   // Capture run. Its routines stay outside the class, because the simulator passes a pin value that a class
   // routine writes after a delay through a continuous assignment only at the next clock edge.
   //
-  // Without chains a shift clocks every flop of the RTL with tclk and opens every clock gate. The
-  // counters keep their values with the ports idle while gated data registers take new data, so this run counts
-  // the beats that port 0 and channel 0 take around each capture and never compares data.
+  // tclk stays low, so every shift is empty and the scan chains of a netlist keep their contents. The run then
+  // judges the RTL and the netlists alike, by the beats that port 0 and channel 0 take around each capture.
   logic capture_wvalid = 1'b0;
   logic capture_channel_ready = 1'b0;
 
   // test pins change just after a falling tclk edge, where rclk is low too
   task automatic at_tclk_low();
-    @(negedge tclk);
+    @(tclk_low);
     #0.5;
   endtask
 
@@ -2909,6 +2913,7 @@ module julgoldite_ilc_tb;
     u_scoreboard.monitoring = 1'b0;
     u_channel0.write_ready_percent = 0;
     direct_drive = 1'b1;
+    tclk_held = 1'b1;
 
     // buffer depth in function mode
     fill_write_buffer(16, "function mode");
@@ -2953,6 +2958,7 @@ module julgoldite_ilc_tb;
     capture(1'b0);
     leave_test_mode();
     release_channel_write(16, "fclk capture at channel 0");
+    tclk_held = 1'b0;
     direct_drive = 1'b0;
   endtask
 
