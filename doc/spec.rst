@@ -985,9 +985,10 @@ separated by commas.
    * - ``+test=latency``
      - The two latency figures and the round trip of an eight-beat read.
    * - ``+test=ring,capture``
-     - The register map, pass-through timing and error responses. Then shift and capture, with the models idle
-       and the scoreboard off. The W beats that port 0 and channel 0 take around each capture show two pulses
-       in the domain that ``test_domain`` selects and none in the other.
+     - The register map, pass-through timing and error responses. Then shift and capture, with the models idle,
+       the scoreboard off and ``tclk`` held low, so that each shift is empty and a netlist's chains keep their
+       state. The W beats that port 0 and channel 0 take around each capture show two pulses in the domain that
+       ``test_domain`` selects and none in the other.
 
 Known limitations
 =================

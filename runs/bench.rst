@@ -66,13 +66,57 @@ to the specification can catch them:
   one read at a time there is only one to choose, so neither the order within an ID nor the latency figures move.
 
 At a release only the design's own bench counts. In the release runs of 1.0 and 1.1 (``release.rst``,
-``release_1_1.rst``) the whole draw then caught 26 of 30 (86.7%, bar 85%) and the control draw 19 of 20. The fifth survivor there, ``ilc_occ.sv:32``, keeps the fabric OCC's pulse
-enable at 1 outside capture, and only the capture run of the test-mode bench (``tests/ilc_test_mode_tb.sv``)
-catches it. The design's own bench runs with ``test_mode`` low throughout, so it cannot tell the OCC's capture
-behaviour. It stays listed here as a miss of that bench.
+``release_1_1.rst``) the whole draw then caught 26 of 30 (86.7%, bar 85%) and the control draw 19 of 20. The
+fifth survivor there, ``ilc_occ.sv:32``, keeps the fabric OCC's pulse enable at 1 outside capture. Only the
+capture run of the second bench (``tests/ilc_test_mode_tb.sv``) caught it, since the main bench ran with
+``test_mode`` low throughout.
 
 Coverage at ae4a88b over all runs of both benches: 100% of lines (1,836) and 99.6% of branches (751 of 754). The
 three open branches are an unreachable arm in the issue stage and two arms of the station that guard against late
 or repeated page-done and dump messages.
 
 Not run on the RTL yet: gate-level simulation of the netlists.
+
+Capture run in the main bench
+-----------------------------
+
+The capture run joined the main bench as a routine chained after the ring run (``+test=ring,capture``, since
+the sign-off allows twelve runs), and the second bench was removed. The routine drives port 0's write address,
+write data and B ready and channel 0's write ready itself, with the models idle and the scoreboard off, and
+counts the beats that the two ports take around each capture, as the second bench did. Its routines stand at
+module level. Written inside the bench class, the first version saw port 0 take its first W beat one cycle late,
+because the simulator passed a pin value that a class routine wrote 0.1 ns after an edge through a continuous
+assignment only at the next edge. The class routines write no other pin that reaches the design through such a
+path. They write the reset pins, which the design takes at the asynchronous clear of its reset synchronizers in
+function mode.
+
+The first version (85835e6) still shifted for three ``tclk`` cycles before each capture, as the second bench had.
+The release run on it (``--release -j 8`` on the build of 79de138, from 06:12 on 2026-12-25) passed every check
+up to ``power`` and then failed the gate-level simulation of the routed netlist, and it was stopped there::
+
+  FAIL  gatesim      23 of 24 items passed, 2367 s
+        fail final/test=ring,capture: fails from seed1, seed2, seed3, ones: BENCH FAIL ring: packet out of an
+        empty slot at 7248800, after: capture, function mode: port 0 took 16 W beats
+
+In the routed netlist each ``tclk`` edge of a shift moves the scan chains, so the ring station's output
+registers took their neighbours' values, and the port counters would have been lost the same way. The RTL and
+the synthesized netlist have no chains and passed. The second bench had judged the RTL only, and the gate-level
+check runs only the main bench's runs. The routine now holds ``tclk`` low throughout, as a tester does outside
+shift, so every shift is empty and a netlist's chains keep their contents. ``signoff run --only bench,gatesim -j
+4`` with that routine on the build of 79de138 passed 24 of 24, the ring and capture run included on both
+netlists from all four starts.
+
+``signoff run --only lock,design,bench,coverage,mutants -j 8`` on 0e4471a, with the main bench alone:
+
+=========================  ============================  ==========================
+Figure                     main bench before (ddac0ba)   main bench at 0e4471a
+=========================  ============================  ==========================
+mutants, whole draw        26 of 30 (86.7%)              27 of 30 (90%)
+mutants, control draw      19 of 20 (95%)                19 of 20 (95%)
+lines                      99.7%                         100%
+branches                   99.2%                         99.6%
+=========================  ============================  ==========================
+
+The ring and capture run caught ``ilc_occ.sv:32``. A copy of the RTL whose two OCCs set the pulse enable to 1
+in their idle branch also failed that run (port 0 took 11 W beats after an fclk capture, against 14). The four
+survivors above remain, and the three open branches are those named above.
