@@ -75,7 +75,8 @@ Coverage at ae4a88b over all runs of both benches: 100% of lines (1,836) and 99.
 three open branches are an unreachable arm in the issue stage and two arms of the station that guard against late
 or repeated page-done and dump messages.
 
-Not run on the RTL yet: gate-level simulation of the netlists.
+The sign-off's gate-level check runs every run of the main bench on the synthesized and on the routed netlist
+(24 of 24 in the release run of 1.1).
 
 Capture run in the main bench
 -----------------------------
