@@ -30,6 +30,8 @@ Run                    Commit   Stage reached       fclk WNS  mclk WNS  TNS     
 `thin M8 straps`_      --       layout sign-off     +13.4 ps  --        --       -5.5 ps   2         0      --
 `M8 grid signed off`_  79de138  whole sign-off      +4.0 ps   --        --       +4.5 ps   1         0      --
 `release 1.1`_         ddac0ba  whole sign-off      +4.0 ps   --        --       +4.5 ps   1         0      --
+`capture in bench`_    85835e6  whole, stopped      --        --        --       --        --        --     --
+`release 1.2`_         0e4471a  whole sign-off      +4.0 ps   --        --       +4.5 ps   1         0      --
 =====================  =======  ==================  ========  ========  =======  ========  ========  =====  ======
 
 Area is the synthesized cell area with the eight SRAMs, in um2. Overflow is the router's global-route overflow
@@ -45,7 +47,9 @@ trial on the synthesized netlist of 21415d0 that was not committed. Its DRC figu
 by ``signoff run --only`` without clocks, exceptions and the function checks. The thin M8 straps were a trial of the same kind on a
 synthesis of fe308a2, at four threads a stage, judged by ``signoff run --only`` with grid, lvs, ir, drc, slack,
 routing and electrical, and its overflow figure is that of its global route stage. The run of 79de138 is
-``make signoff`` in a fresh worktree, whose grid is that of the thin M8 straps.
+``make signoff`` in a fresh worktree, whose grid is that of the thin M8 straps. The release runs of 85835e6 and
+0e4471a read the build of 79de138, and the first was stopped after its gate-level check failed on the
+capture run of the main bench.
 
 RTL freeze
 ----------
@@ -75,4 +79,6 @@ on a die of 318.6 by 159.3 um. Later RTL changes need a reason from a report, a 
 .. _thin M8 straps: grid_and_clone_proofs.rst#attempt-5-thin-m8-straps-over-the-rails
 .. _M8 grid signed off: grid_and_clone_proofs.rst#attempt-5-signed-off
 .. _release 1.1: release_1_1.rst
+.. _capture in bench: bench.rst#capture-run-in-the-main-bench
+.. _release 1.2: release_1_2.rst
 
