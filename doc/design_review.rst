@@ -300,7 +300,7 @@ These cases came up while the specification was written, and the specification s
        from the recorded pointer.
      - Not covered yet. The models leave out copy read errors, and no run resumes a FAILED migration.
    * - O3
-     - A start for a region whose limit lies below its base, or which holds more than 2\ :sup:`20` pages, is not
+     - A start for a region whose limit lies below its base, or which holds 2\ :sup:`20` pages or more, is not
        refused, and the 20-bit pointer cannot walk it.
      - low
      - None in hardware. Software starts migrations only for supported sizes, as the interface states.

@@ -102,8 +102,8 @@ The block is hardened with the default parameters. A change needs a new run of t
        ring.
    * - ``OUTSTANDING_READS``
      - 16
-     - Read tracker entries per fabric port, from 12 to 20. Fewer entries cost read rate (about 0.87 beats per
-       cycle at 12), and more entries cost area.
+     - Read tracker entries per fabric port, from 12 to 20. Fewer entries cost read rate (0.81 beats per cycle
+       in the workload run with the master holding itself to 12 reads in flight), and more entries cost area.
 
 Fabric ports
 ============
@@ -111,7 +111,8 @@ Fabric ports
 ``fab0_*`` connects to the fabric's port for the west half of the north edge and ``fab1_*`` to the east half, each
 grouped AW, W, B, AR, R from west to east. Both are AXI4 slave ports on ``fclk`` with registers at the pins. The
 block budgets 445 ps of input delay and 400 ps of output delay for the fabric side. The masters must not expect
-``EXOKAY``, since exclusive accesses are answered ``OKAY``.
+``EXOKAY``, since exclusive accesses are answered ``OKAY``. No master may hold ``RREADY`` low until a transfer on
+the other port completes, because its unread data can hold up the other port's reads to the same banks.
 
 Channel ports
 =============

@@ -189,8 +189,9 @@ Ready and back-pressure
 after a reset until the port can take transfers again, as `Resets`_ states. Because the ready signals are
 registered, a transfer may still be accepted at the first two ``fclk`` edges after the assertion. ``BVALID`` and
 ``RVALID`` are low while ``rst_fabric_n`` is asserted. Outside reset the ports may hold any ready signal low for
-back-pressure. An ``RREADY`` held low stalls only the reads of that port, and a ``BREADY`` held low only its writes.
-Neither stops a migration.
+back-pressure. A ``BREADY`` held low stalls only the writes of its port. An ``RREADY`` held low stalls the reads of
+its port and also the other port's reads that need a bank which its unread data fill, with the reads queued behind
+them, because the two ports share each bank's fabric entries and these free in order. Neither stops a migration.
 
 Address mapping
 ===============
@@ -450,8 +451,9 @@ FAILED for the region that failed resumes that migration with the target recorde
 migration registers are not read again. A resume passes through DRAIN like a new start and then copies from the
 recorded pointer.
 
-Software starts a migration only for a region that holds between 1 and 2\ :sup:`20` pages. The station does not
-check this, and a start for a region outside that range has no defined result.
+Software starts a migration only for a region that holds at least 1 and fewer than 2\ :sup:`20` pages, the range
+of the 20-bit pointer. The station does not check this, and a start for a region outside that range has no
+defined result.
 
 Drain, copy and done
 --------------------

@@ -358,7 +358,8 @@ cycles from the AR handshake to the last R beat. The testbench's channel model t
      - Read beats per cycle
    * - 12
      - 96
-     - 96 / 110 = 0.87
+     - 0.81 in the workload run, where the master holds itself to 12 reads in flight (the plan estimated
+       96 / 110 = 0.87)
    * - 16
      - 128
      - 1 (128 / 110 = 1.16 available)
@@ -997,7 +998,7 @@ Known limitations
   included. The unit copies only the page at the pointer again, so a page recorded just before the reset can hold
   undefined data in the new layout. Without a write completion signal from the controllers the block cannot tell
   which copy writes were executed.
-* The station does not refuse a migration of a region with more than 2\ :sup:`20` pages, or with its limit below
+* The station does not refuse a migration of a region with 2\ :sup:`20` pages or more, or with its limit below
   its base. Software keeps to the supported sizes.
 * No zero-delay simulation can show a crossing that samples a multi-bit change half-way. The 8-bit Gray count
   of the reorder banks is covered by its design and by runs that wrap it many times, not by a test that fails on

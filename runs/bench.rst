@@ -21,8 +21,8 @@ reads with 12 outstanding                   0.810            reported
 ==========================================  ===============  =============
 
 The last figure comes from the fabric master holding itself to 12 reads in flight, since the bench cannot change
-``OUTSTANDING_READS``. It agrees with the plan's 96 of 110 beats and is why the parameter stays at 16: 12 would
-come nearer the planned size but misses the read rate.
+``OUTSTANDING_READS``. It lies below the plan's estimate of 96 of 110 beats (0.87) and is why the parameter stays
+at 16: 12 would come nearer the planned size but misses the read rate.
 
 The mutant check of that first run caught 22 of 30 in the whole draw (73%, bar 85%)::
 
