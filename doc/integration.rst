@@ -128,8 +128,8 @@ Configuration ring
 
 ``ring_in_*`` comes from the previous station and ``ring_out_*`` goes to the next. Each packet spends one ``rclk``
 cycle in the block, whether it is passed on or answered. The block budgets 2.0 ns each way on the ring. During a
-ring reset the block drops the packets that reach it, so the ring master should not send while ``rst_ring_n`` is
-asserted.
+ring reset and in the three ``rclk`` cycles after it the block may drop the packets that reach it, so the ring
+master sends nothing while ``rst_ring_n`` is asserted or in the three ``rclk`` cycles after it rises.
 
 Software brings the block up by writing the region registers and polling ``STATUS.sync_busy`` until it reads 0.
 All regions are disabled after reset, and fabric accesses get ``DECERR`` until then.

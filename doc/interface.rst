@@ -168,6 +168,8 @@ the same bytes.
      - Returns the data of that write.
    * - A write accepted after the last R handshake of a read
      - Does not change the data of that read.
+   * - A read accepted after the last R handshake of another read
+     - Never returns older data of a byte than that read returned.
 
 The two writes of the second row may arrive in one cycle, split across channels in opposite orders. Both complete,
 and both channels see them in the same order.
@@ -188,10 +190,11 @@ Ready and back-pressure
 ``AWREADY``, ``WREADY`` and ``ARREADY`` are low while ``rst_fabric_n`` or ``rst_memory_n`` is asserted, and stay low
 after a reset until the port can take transfers again, as `Resets`_ states. Because the ready signals are
 registered, a transfer may still be accepted at the first two ``fclk`` edges after the assertion. ``BVALID`` and
-``RVALID`` are low while ``rst_fabric_n`` is asserted. Outside reset the ports may hold any ready signal low for
-back-pressure. A ``BREADY`` held low stalls only the writes of its port. An ``RREADY`` held low stalls the reads of
-its port and also the other port's reads that need a bank which its unread data fill, with the reads queued behind
-them, because the two ports share each bank's fabric entries and these free in order. Neither stops a migration.
+``RVALID`` are low from the first ``fclk`` edge after ``rst_fabric_n`` is asserted. Outside reset the ports may
+hold any ready signal low for back-pressure. A ``BREADY`` held low stalls only the writes of its port. An
+``RREADY`` held low stalls the reads of its port and also the other port's reads that need a bank which its unread
+data fill, with the reads queued behind them, because the two ports share each bank's fabric entries and these free
+in order. Neither stops a migration.
 
 Address mapping
 ===============
@@ -269,11 +272,12 @@ A fabric beat maps to two consecutive channel beats. The first carries bytes 0 t
 (``WDATA[127:0]`` and ``WSTRB[15:0]``, or ``RDATA[127:0]``), and the second bytes 16 to 31. Channel beat k of a
 command is at ``cmd_addr`` + 16 k.
 
-The block presents commands in the order in which they were granted. Write data follow the order of the write
-commands, with ``cmd_len`` + 1 beats per command and ``wlast`` on the last. A write command may be presented before
-or after its data. The block holds at most one write command per channel whose data it has not yet received in
-full from the fabric. The data of the other write commands that it has presented are already inside the block,
-and they are presented as ``wready`` allows.
+The block presents commands in the order in which they were granted. The command and the write data stay
+unchanged while valid is high and ready is low. Write data follow the order of the write commands, with
+``cmd_len`` + 1 beats per command and ``wlast`` on the last. A write command may be presented before or after its
+data. The block holds at most one write command per channel whose data it has not yet received in full from the
+fabric. The data of the other write commands that it has presented are already inside the block, and they are
+presented as ``wready`` allows.
 
 Read data have no ready because the block reserves reorder space for each read before it presents the command.
 The block takes a read beat in any cycle in which ``rvalid`` is high.
@@ -355,8 +359,10 @@ region registers repeat for r = 0 to 7 at a stride of 16 bytes.
    * - 0x004
      - ``STATUS``
      - RO
-     - [0] ``sync_busy``, a register change not yet in effect. [1] ``restoring``, the station is waiting for its
-       restore after a ring reset.
+     - [0] ``sync_busy``, 1 from a region register write (one that leaves the value unchanged included) or an
+       accepted migration start until it is in effect. It may also read 1 while a page of a migration is recorded
+       and while the station restores the region unit after a fabric reset. [1] ``restoring``, reads 0 in every
+       normal response, because requests during a restore get error responses.
    * - 0x010
      - ``MIG_REGION``
      - RW
@@ -448,8 +454,8 @@ kind 2.
 
 The conditions are checked in the order of the table and the first one that holds gives the reason. A start in
 FAILED for the region that failed resumes that migration with the target recorded at its first start, and the
-migration registers are not read again. A resume passes through DRAIN like a new start and then copies from the
-recorded pointer.
+migration registers are not read again. Reasons 2 to 4 are not checked for a resume, so a resume is always
+accepted. A resume passes through DRAIN like a new start and then copies from the recorded pointer.
 
 Software starts a migration only for a region that holds at least 1 and fewer than 2\ :sup:`20` pages, the range
 of the 20-bit pointer. The station does not check this, and a start for a region outside that range has no
@@ -473,7 +479,9 @@ The pointer moves from P to P + 1 only after all copy writes of page P have been
 the station has recorded P + 1. Requests to page P are then released to the new layout.
 
 ``MIG_STATUS`` reads DRAIN from an accepted start or resume until the station records the first page after it,
-and COPY from then on. The copy of that first page therefore runs while the status still reads DRAIN.
+and COPY from then on. The copy of that first page therefore runs while the status still reads DRAIN. A station
+restored after a ring reset takes the region unit's state, so it reads COPY from the restore on when the copy of
+the first page had begun by then.
 
 After the last page the region's registers take the target layout and the state becomes DONE. ``REGIONr_LAYOUT``
 and ``REGIONr_CHANNEL_BASE`` then read the new layout, with the enable bit set, and ``MIG_POINTER`` reads the page
@@ -552,11 +560,13 @@ side has left reset, and they rise within 1 us after ``rst_memory_n`` is deasser
 
 Each read and write that a fabric port accepted and has not answered in full is still answered in full. A read
 returns its remaining beats, and a write takes its remaining W beats after the reset and then returns B. Their
-responses are ``SLVERR``, with R data 0. Responses that had already left the memory side when the reset was
-asserted may still complete with ``OKAY`` and correct data. Once a read has returned a ``SLVERR`` beat for this
-reason, its later beats are ``SLVERR`` too.
+responses are ``SLVERR``, with R data 0. A transfer that gets ``DECERR`` or ``SLVERR`` for its address or burst
+keeps that response. Responses that had already left the memory side when the reset was asserted may still
+complete with ``OKAY`` and correct data. A write whose W beats had all entered the channel write FIFOs before the
+reset may still be answered ``OKAY``. Once a read has returned a ``SLVERR`` beat for this reason, its later beats
+are ``SLVERR`` too.
 
-The memory contents at the bytes of these transfers are not defined. A memory reset also loses every write that
+The memory contents at the bytes of these writes are not defined. A memory reset also loses every write that
 the channel controllers had accepted and not yet executed, whether a fabric write or a copy write. Any write
 acknowledged before the reset may therefore be lost in whole or in part, and a page recorded before the reset may
 have lost copy data that were still in a controller, which leaves its new-layout contents undefined.
@@ -565,11 +575,15 @@ Ring reset alone
 ----------------
 
 The station's ring interface and registers are cleared. ``ring_out_valid`` is low during the reset, and packets
-that arrive then are dropped. Packets that arrive after the reset pass through as usual. The region unit runs on,
-so fabric traffic is not affected. After the reset the region unit writes its descriptors, migration state,
-target and pointer back into the station. ``STATUS.restoring`` reads 1 until this is done, which takes less than
-2 us, and requests to the station get error responses meanwhile. ``MIG_REGION``, ``MIG_LAYOUT``,
-``MIG_CHANNEL_BASE`` and the refusal reason read 0 after the restore.
+that arrive then are dropped. Packets that arrive in the first three ``rclk`` cycles after ``rst_ring_n`` rises
+may also be dropped, those for other stations included, because the station's reset is released through two
+flops. Later packets pass through as usual. The region unit runs on, so fabric traffic is not affected. After the
+reset the region unit writes its descriptors, migration state, target and pointer back into the station. Until
+this is done, which takes less than 2 us, every request to the station, a read of ``STATUS`` included, gets an
+error response. ``MIG_REGION``, ``MIG_LAYOUT``, ``MIG_CHANNEL_BASE`` and the refusal reason read 0 after the
+restore. ``MIG_STATUS``, apart from its reason field, and ``MIG_POINTER`` are restored from the region unit and
+read as before the reset, or as the migration has moved on since. When the reset came just after the station
+recorded a page, the pointer reads one lower until that page is recorded again.
 
 Resets together
 ---------------
@@ -577,8 +591,9 @@ Resets together
 A region unit that was itself reset asks the station to restore it, and a station that was itself reset restores the
 defaults. A fabric reset and a ring reset together therefore leave all regions disabled and no migration. A fabric
 reset that starts while the station is still restoring after a ring reset has the same result, since the station
-then answers the region unit with the defaults. A memory reset together with either other reset has the effects of
-each reset alone.
+then answers the region unit with the defaults. For a second reset near the end of the other side's restore,
+either outcome may come, the defaults or the restored state, and the station and the region unit always agree. A
+memory reset together with either other reset has the effects of each reset alone.
 
 After any reset ends, a port accepts a transfer in the first cycle that the rules above allow.
 
@@ -647,11 +662,11 @@ The latencies are measured without contention, with one transfer at a time in an
        The largest value of the run.
      - at most 12
    * - ``return_latency_cycles``
-     - Time from the ``mclk`` edge that takes the last channel beat (``rvalid`` and ``rlast``) of a burst's last
-       fragment to the ``fclk`` edge of the burst's last R handshake, divided by the ``fclk`` period. The largest
-       value of the run.
+     - Time from the ``mclk`` edge that takes the last channel beat (``rvalid`` and ``rlast``) of the burst's
+       fragment that arrives last to the ``fclk`` edge of the burst's last R handshake, divided by the ``fclk``
+       period. The largest value of the run.
      - at most 11
 
-The full write rate holds while consecutive bursts rotate across the four channels. A run of bursts to one
-channel drains at that channel's rate of about 0.47 fabric beats per ``fclk`` cycle once the port's 16-beat write
-buffer has filled.
+Both rates hold for each direction alone and for reads and writes at once on one port. The full write rate holds
+while consecutive bursts rotate across the four channels. A run of bursts to one channel drains at that channel's
+rate of about 0.47 fabric beats per ``fclk`` cycle once the port's 16-beat write buffer has filled.

@@ -82,7 +82,8 @@ specification are kept in ``signoff/julgoldite_ilc.limits.toml``. The main ones 
      - At most 11 ``fclk`` cycles from the last read fragment in to the last beat out
    * - Throughput
      - One 256-bit beat per cycle in each direction on either port alone, when its traffic spans all four
-       channels under several AXI IDs, taken as at least 0.98 beats per cycle in the workload run
+       channels under several AXI IDs, taken as at least 0.98 beats per cycle in the workload run, for each
+       direction alone and for reads and writes at once
 
 Units and data flow
 ===================
