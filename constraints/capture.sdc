@@ -1,9 +1,13 @@
 # At-speed capture
 
-# Capture holds test_mode high and scan_en low. The OCCs then pass their PLL clocks to the fast domains, and the
-# ring domain runs on tclk.
+# Capture holds test_mode high, and the OCCs pass their PLL clocks to the fast domains while the ring domain
+# runs on tclk. scan_en stays free, because its fall is timed below. Each OCC's clock mux follows scan_en but
+# switches only while both of its clocks are quiet, so its select pins are held at the capture value.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+foreach occ {u_fclk_occ u_mclk_occ} {
+  set_case_analysis 0 [get_pins $occ.u_mux.u_invert/A]
+  set_case_analysis 0 [get_pins $occ.u_mux.u_cell/A1]
+}
 
 set constraints [file dirname [info script]]
 source $constraints/clocks.sdc
@@ -36,6 +40,16 @@ set_max_delay 888.9 -ignore_clock_latency -from [get_ports scan_in*]
 set_max_delay 888.9 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to [get_ports scan_out*]
+
+# Fall of scan_en before the first pulse
+# The tester lowers scan_en with every clock quiet. The selected OCC sees the fall through two synchronizer
+# stages and gives its first pulse at the third PLL edge after the fall at the earliest (2.67 ns at fclk,
+# 2.81 ns at mclk). Every scan flop's SE pin and every clock gate's test pin must settle before that pulse, so
+# every path from the port is bounded by two fabric periods, which leaves one period for the first stage's setup
+# and the difference between the OCC's clock and the sinks' clocks. Hold needs no check, because scan_en
+# changes only while the clocks are quiet.
+set_max_delay 1777.8 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 source $constraints/asynchronous.sdc
 source $constraints/crossings.sdc

@@ -18,10 +18,10 @@ source flow/report_timing.tcl
 # Repair on the routed estimates; the routes follow each change.
 global_route -start_incremental
 
-# scan_en is held by case analysis in every mode, so repair sees no slew on its tree, and the placement estimate
-# put its long nets at a third of their routed slew (0.15 against 0.53 ns at one scan flop). The tree to every
-# scan flop and clock gate is repaired here with the case lifted and a margin for extraction, and then kept
-# from the resizing that follows.
+# The functional mode holds scan_en by case analysis, so repair there sees no slew on its tree, and the
+# placement estimate put its long nets at a third of their routed slew (0.15 against 0.53 ns at one scan flop).
+# The tree to every scan flop and clock gate is repaired here with the case lifted and a margin for extraction,
+# and then kept from the resizing that follows. Capture times the tree against its bound on the fall of scan_en.
 proc scan_enable_cells {} {
   set cells {}
   set pending [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
@@ -40,16 +40,10 @@ proc scan_enable_cells {} {
 foreach cell [scan_enable_cells] {
   $cell setDoNotTouch 0
 }
-foreach mode {func capture} {
-  set_mode $mode
-  unset_case_analysis [get_ports scan_en]
-}
-repair_design -slew_margin 10
-foreach mode {func capture} {
-  set_mode $mode
-  set_case_analysis 0 [get_ports scan_en]
-}
 set_mode func
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
 set cells [scan_enable_cells]
 foreach cell $cells {
   $cell setDoNotTouch 1
