@@ -512,6 +512,15 @@ The 16 scan chains are inserted after synthesis. Each chain holds one clock doma
 a domain, and the number of chains per domain follows its share of the flops. No chain ends on the first stage of
 a synchronizer. Clock gates take ``scan_en`` on their test pin.
 
+In capture the fall of ``scan_en`` must reach every scan flop's SE pin and every clock gate's test pin before the
+first pulse. The selected OCC sees the fall through its two synchronizer stages, and its pulse enable and clock
+gate open the clock at the third PLL edge after the fall at the earliest, 2.67 ns at ``fclk`` and 2.81 ns at
+``mclk``. The capture constraints therefore leave ``scan_en`` free and bound every path from it by two ``fclk``
+periods (1777.8 ps, without clock latency). The remaining period covers the first stage's setup and the
+difference between the OCC's clock and the sinks' clocks. There is no hold check on it, because ``scan_en``
+changes only while the clocks are quiet. Each OCC's mux select follows ``scan_en`` too, and the constraints hold
+its pins at the capture value, since the mux switches only while both of its clocks are quiet.
+
 Floorplan and power
 ===================
 
