@@ -58,7 +58,8 @@ Ports and parameters
      - ``rclk``
      - 102
 
-All fabric, channel and ring outputs are driven from registers, and their inputs are captured in registers.
+All fabric, channel and ring outputs are driven from registers, except ``AWREADY``, ``ARREADY`` and ``WREADY``,
+each the AND of two registers. Their inputs are captured in registers.
 
 Fabric ports
 ============
