@@ -73,10 +73,12 @@ module ilc_request_xbar
   logic [1:0]                 pending_copy_channel;
   logic [33:0]                pending_copy_addr;
 
-  // per channel write rule
+  // per channel write rule, with the blocks of the write for the read rule
   logic [CHANNELS-1:0]        write_incomplete;
   logic [CHANNELS-1:0]        write_incomplete_port;
   logic [CHANNELS-1:0][BEAT_SEQUENCE_BITS-1:0] write_incomplete_end;
+  logic [CHANNELS-1:0][25:0]  write_incomplete_block;
+  logic [1:0]                 read_waits;
 
   assign command_room = channel_command_ready;
   assign write_open = ~write_incomplete & job_ready;
@@ -104,10 +106,13 @@ module ilc_request_xbar
     end
     space_short[COPY] = !copy_write && bank_space_copy[copy_channel] != 5'd16;
 
-    // command room everywhere, and the write rule and job room for writes, none of it in use by the pending grant
+    // command room everywhere, the read rule for reads, and the write rule and job room for writes, none of it in
+    // use by the pending grant
     for (int requester = 0; requester < REQUESTERS; requester++) begin
       fits[requester] = (channels[requester] & (~command_room | pending_channels | previous_channels)) == '0;
     end
+    fits[0] = fits[0] && !read_waits[0];
+    fits[2] = fits[2] && !read_waits[1];
     fits[1] = fits[1] && (channels[1] & ~write_open) == '0;
     fits[3] = fits[3] && (channels[3] & ~write_open) == '0;
     fits[COPY] = fits[COPY] && (!copy_write || write_open[copy_channel]);
@@ -339,11 +344,100 @@ module ilc_request_xbar
     end
   end
 
+  // Read rule: a fabric read waits while one of its fragments touches a 256-byte block of channel space that the
+  // write lacking W beats on that channel touches. The controller may hold a read of the write's bytes behind the
+  // write, and with it every read presented later on the channel, among them the read whose data a master forwards
+  // into the write. Reads from the write's own port are not held, because a read of that port that supplies the
+  // write's data is then behind them in the same queue, where holding them would stop it on every channel.
+  logic [CHANNELS-1:0][33:0] write_fragment_addr;
+  logic [CHANNELS-1:0][4:0]  write_fragment_beats;
+  logic [CHANNELS-1:0]       write_incomplete_crosses;
+  logic [1:0][CHANNELS-1:0]  write_incomplete_other;
+  logic [1:0]                read_overlaps;
+  logic [1:0]                read_overlap_seen;
+  logic [1:0]                read_steady;
+
+  // A fragment holds at most 8 beats, so it touches its first block and at most the next one.
+  function automatic logic crosses_block(input logic [33:0] addr, input logic [4:0] beats);
+    return {1'b0, addr[7:5]} + beats[4:1] > 4'd8;
+  endfunction
+
+  // first + 1 == next, checked bit by bit against the carries that the increment would need, so no adder is used
+  function automatic logic block_after(input logic [25:0] first, input logic [25:0] next);
+    logic [25:0] carry;
+    carry = {first[24:0] & ~next[24:0], 1'b1};
+    return (first ^ next) == carry;
+  endfunction
+
+  function automatic logic shares_block(input logic [33:0] addr,
+                                        input logic [4:0] beats,
+                                        input logic [25:0] block,
+                                        input logic crosses);
+    return addr[33:8] == block
+           || (crosses && block_after(block, addr[33:8]))
+           || (crosses_block(addr, beats) && block_after(addr[33:8], block));
+  endfunction
+
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      write_fragment_addr[channel] = use_addr[2 * apply_port + 1][channel];
+      write_fragment_beats[channel] = use_beats[2 * apply_port + 1][channel];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
       if (apply_fabric && apply_write && pending_channels[channel]) begin
         write_incomplete_port[channel] <= apply_port;
         write_incomplete_end[channel] <= write_end_beat[apply_port];
+        write_incomplete_block[channel] <= write_fragment_addr[channel][33:8];
+        write_incomplete_crosses[channel] <= crosses_block(write_fragment_addr[channel],
+                                                           write_fragment_beats[channel]);
+      end
+    end
+  end
+
+  // Both fragments of each read head are compared with every channel's write, and the channel picks the result.
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      write_incomplete_other[0][channel] = write_incomplete[channel] && write_incomplete_port[channel];
+      write_incomplete_other[1][channel] = write_incomplete[channel] && !write_incomplete_port[channel];
+    end
+    for (int port = 0; port < 2; port++) begin
+      read_overlaps[port] = 1'b0;
+      for (int index = 0; index < 2; index++) begin
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          if (index < int'(read_request[port].fragments)
+              && read_request[port].fragment[index].channel == 2'(channel)
+              && write_incomplete_other[port][channel]
+              && shares_block(read_request[port].fragment[index].addr, read_request[port].fragment[index].beats,
+                              write_incomplete_block[channel], write_incomplete_crosses[channel])) begin
+            read_overlaps[port] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // The compare is registered and trusted only for a read head that asked in the cycle before and was not taken.
+  // A new head waits one cycle if it shares a channel with the other port's incomplete write. The write's own
+  // state arrives a cycle after it applies, while its channels are still closed to the decision.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_overlap_seen <= '0;
+      read_steady <= '0;
+    end else begin
+      read_overlap_seen <= read_overlaps;
+      read_steady <= read_ask & ~read_granted;
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      if (read_steady[port]) begin
+        read_waits[port] = read_overlap_seen[port];
+      end else begin
+        read_waits[port] = (read_request[port].channels & write_incomplete_other[port]) != '0;
       end
     end
   end
