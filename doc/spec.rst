@@ -285,6 +285,17 @@ data into an earlier write could stall a channel. The channel would be waiting f
 while that data depended on a read queued behind a second write on the same channel. The channel controller has
 a part in this too, which the interface document states.
 
+A read rule covers the other half of that case. The controller may hold a read of a write's bytes until the
+write's data arrive, and every read presented after it on the channel then waits too. So a fabric read is not
+granted while one of its fragments touches a 256-byte block of channel space that the other port's incomplete
+write on that channel touches. For example, port 0 writes A cut-through and holds its W beat until its read of B
+on the same channel returns. If port 1's read of A were presented before port 0's read of B, the channel would
+stop. The crossbar keeps the first block of each channel's incomplete write fragment and whether the fragment runs
+into the next one. A fragment holds at most eight beats, so it touches at most two blocks, and the test compares
+whole blocks, which is coarser than the bytes but needs no adder. The compare is registered, so a new read head
+waits one cycle when one of its channels carries such a write. Reads of the write's own port are not held, because
+the read that supplies the write's data may sit behind them in the same in-order queue.
+
 From the start of a drain to the end of a migration, fabric writes are store-and-forward. A write is granted only
 once all its W beats sit in the port's write buffer. Otherwise a cut-through write whose data depend on a held read
 would block the copy behind it in a channel's write order.
