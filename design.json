@@ -87,7 +87,7 @@
     "plusargs": [
       "+test=random +seed=1",
       "+test=errors",
-      "+test=collide",
+      "+test=collide,forward_read",
       "+test=migrate",
       "+test=migrate_fault",
       "+test=reset_fabric",

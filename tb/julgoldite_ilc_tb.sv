@@ -2091,6 +2091,93 @@ module julgoldite_ilc_tb;
       check_region_image(1, "migrate_fault, R18 region 1");
     endtask
 
+    // forward_read run
+    task wait_presented(input int tag, input int limit_cycles);
+      int waited;
+      waited = 0;
+      while (!u_scoreboard.transfer_started(tag) && waited < limit_cycles) begin
+        @(posedge fclk);
+        waited++;
+      end
+    endtask
+
+    // A master forwards the data of its read of one page into its earlier write to another page of the same
+    // channel, and the other port reads the write's bytes in between. The channel model holds that read behind
+    // the write, as a controller may, and returns reads in command order.
+    task forward_into_write(input int r, input int writer, input int variant, input string what);
+      longint unsigned destination;
+      longint unsigned source;
+      logic [7:0][255:0] prior;
+      logic [7:0][255:0] forwarded;
+      logic [7:0][31:0] strobes;
+      logic [255:0] returned;
+      int write_tag;
+      int meeting_tag;
+      int source_tag;
+      real start;
+      destination = chunk_address(r, variant % 2 == 0 ? 0 : 3, 5 + variant) + 64'h40;
+      source = chunk_address(r, variant % 2 == 0 ? 2 : 1, 9 + variant);
+      prior = reference_burst(destination, 0);
+      forwarded = reference_burst(source, 0);
+      strobes = '0;
+      strobes[0] = '1;
+
+      // write command ahead of its data
+      write_tag = expect_write_only(writer, 40, destination, 0, 5, BURST_INCR, forwarded, strobes);
+      push_write_address(writer, 40, destination, 0, 5, BURST_INCR, 1'b0);
+      wait_presented(write_tag, 1000);
+      if (!u_scoreboard.transfer_started(write_tag)) $display("%s: write command not presented before its data", what);
+
+      // read of the write's bytes from the other port
+      u_scoreboard.mark_unknown(destination >> 5, 1);
+      meeting_tag = issue_read(1 - writer, 41, destination, 0);
+      u_scoreboard.capture_read(meeting_tag);
+      wait_presented(meeting_tag, 300);
+      if (!u_scoreboard.transfer_started(meeting_tag)) $display("%s: read of the write's bytes held inside the block", what);
+
+      // the read whose data the write waits for
+      source_tag = issue_read(writer, 42, source, 0);
+      start = $realtime;
+      while (!u_scoreboard.read_done(source_tag) && $realtime - start < 5000.0) @(posedge fclk);
+      if (!u_scoreboard.read_done(source_tag)) begin
+        fail($sformatf("%s: read at %h on port %0d not answered within 5000 ns while port %0d's write at %h waits for its data",
+                       what, source, writer, writer, destination));
+      end
+
+      // The data go in after a hang as well, so that the run can go on.
+      push_write_data(writer, 0, forwarded, strobes);
+      wait_write(write_tag, 3000, {what, ", forwarding write"});
+      wait_read(meeting_tag, 3000, {what, ", read of the write's bytes"});
+      wait_read(source_tag, 3000, {what, ", forwarded read"});
+      if (u_scoreboard.read_returned.exists(meeting_tag)) begin
+        returned = u_scoreboard.read_returned[meeting_tag][0];
+        if (returned != prior[0] && returned != forwarded[0]) begin
+          fail($sformatf("%s: read at %h returned %h, neither the old data %h nor the written %h", what, destination, returned,
+                         prior[0], forwarded[0]));
+        end
+      end
+      u_scoreboard.set_reference(destination, forwarded[0]);
+      wait_quiet(3000, what);
+    endtask
+
+    task test_forward_read();
+      int first_channel;
+      run_limit = $realtime + 60000.0;
+      channels_pressure(100, 100, 0, 64);
+      masters_pressure(100, 100, 100);
+      first_channel = random_below(4);
+      for (int variant = 0; variant < 4; variant++) begin
+        int channel;
+        int writer;
+        channel = (first_channel + variant) % 4;
+        writer = variant % 2;
+        add_region(4, 28'h0A00000 + 28'(16 * variant), 4, variant % 3, 4'b0001 << channel);
+        forward_into_write(4, writer, variant, $sformatf("forward_read, port %0d forwarding on ch%0d", writer, channel));
+        check_channel_image($sformatf("forward_read, variant %0d", variant));
+      end
+      disable_region(4);
+    endtask
+
     // reset runs
     function void channel_write_ready(input int channel, input int percent);
       case (channel)
@@ -2969,6 +3056,7 @@ module julgoldite_ilc_tb;
       "collide": bench.test_collide();
       "migrate": bench.test_migrate();
       "migrate_fault": bench.test_migrate_fault();
+      "forward_read": bench.test_forward_read();
       "reset_fabric": bench.test_reset_fabric();
       "reset_memory": bench.test_reset_memory();
       "reset_ring": bench.test_reset_ring();
