@@ -88,7 +88,7 @@
       "+test=random +seed=1",
       "+test=errors",
       "+test=collide,forward_read",
-      "+test=migrate",
+      "+test=migrate,migrate_traffic",
       "+test=migrate_fault",
       "+test=reset_fabric",
       "+test=reset_memory",

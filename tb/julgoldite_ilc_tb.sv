@@ -2178,6 +2178,173 @@ module julgoldite_ilc_tb;
       disable_region(4);
     endtask
 
+    // migrate_traffic run
+    int beats_taken [0:3];
+    bit counting_beats = 1'b0;
+    bit stream_stop = 1'b0;
+
+    // write beats each channel takes
+    task count_write_beats();
+      for (int c = 0; c < 4; c++) beats_taken[c] = 0;
+      counting_beats = 1'b1;
+      fork
+        while (counting_beats) begin
+          @(posedge mclk);
+          if (ch0_wvalid && ch0_wready) beats_taken[0]++;
+          if (ch1_wvalid && ch1_wready) beats_taken[1]++;
+          if (ch2_wvalid && ch2_wready) beats_taken[2]++;
+          if (ch3_wvalid && ch3_wready) beats_taken[3]++;
+        end
+      join_none
+    endtask
+
+    function int page_copy_writes(input int page);
+      int count;
+      count = 0;
+      for (int c = 0; c < 4; c++) count += u_scoreboard.copies_seen(1'b1, c, page);
+      return count;
+    endfunction
+
+    // Polls the pointer and the state until DONE or FAILED, and gives up when the pointer stays put for longer
+    // than a page may take.
+    task walk_pages(input int pages, input real page_limit_ns, input string what, output bit stalled);
+      real moved_at;
+      int last_pointer;
+      int pointer;
+      int state;
+      int region;
+      int reason;
+      stalled = 1'b0;
+      last_pointer = 0;
+      moved_at = $realtime;
+      forever begin
+        read_migration(state, region, reason);
+        read_pointer(pointer);
+        if (pointer != last_pointer) begin
+          if (pointer < last_pointer || pointer > pages) begin
+            fail($sformatf("%s: MIG_POINTER went from %0d to %0d in a region of %0d pages", what, last_pointer, pointer, pages));
+          end
+          last_pointer = pointer;
+          moved_at = $realtime;
+        end
+        if (state == MIG_DONE || state == MIG_FAILED) return;
+        if ($realtime - moved_at > page_limit_ns) begin
+          fail($sformatf("%s: page %0d never done, MIG_POINTER stays at %0d and MIG_STATUS at state %0d for %0.0f ns",
+                         what, pointer, pointer, state, page_limit_ns));
+          stalled = 1'b1;
+          return;
+        end
+        repeat (20) @(posedge rclk);
+      end
+    endtask
+
+    // After a stall a fabric reset makes the copy start the page again, so the run can go on.
+    task recover_stall(input string what);
+      traffic_halt();
+      channels_pressure(100, 100, 0, 64);
+      reset_pulse(1'b1, 1'b0, 1'b0, 50.0);
+      wait_ports_ready(2000.0, what);
+    endtask
+
+    function int page_copy_reads(input int page);
+      int count;
+      count = 0;
+      for (int c = 0; c < 4; c++) count += u_scoreboard.copies_seen(1'b0, c, page);
+      return count;
+    endfunction
+
+    // Once the copy writes of a page to the channel are all presented, other writes to that channel follow until
+    // about the given number of channel beats have passed there. Random traffic pauses from the page's first copy
+    // read until then, so that no request held for the page stands in the way of these writes.
+    task stream_after_copy(input int stream_region, input int channel, input int pages, input int beats,
+                           input string what);
+      int next_chunk;
+      next_chunk = 0;
+      for (int page = 0; page < pages && !stream_stop; page++) begin
+        int due;
+        int first_beats;
+        int tags [0:1];
+        tags = '{-1, -1};
+        due = u_scoreboard.copy_writes_due(migration_region, channel, page);
+        while (!stream_stop && page_copy_reads(page) == 0) @(posedge fclk);
+        traffic_pause[0] = 1'b1;
+        traffic_pause[1] = 1'b1;
+        while (!stream_stop && u_scoreboard.copies_seen(1'b1, channel, page) < due) @(posedge fclk);
+        first_beats = beats_taken[channel];
+
+        // at most one write of 16 channel beats in flight per port
+        while (!stream_stop && page_copy_writes(page) < 16) begin
+          int in_flight;
+          in_flight = 0;
+          for (int port = 0; port < 2; port++) begin
+            if (tags[port] >= 0 && !u_scoreboard.write_done(tags[port])) in_flight++;
+          end
+          if (beats_taken[channel] - first_beats + 16 * in_flight >= beats) break;
+          for (int port = 0; port < 2; port++) begin
+            if ((tags[port] < 0 || u_scoreboard.write_done(tags[port]))
+                && beats_taken[channel] - first_beats + 16 * (in_flight + 1) <= beats + 15) begin
+              longint unsigned addr;
+              addr = chunk_address(stream_region, next_chunk / 16, next_chunk % 16);
+              next_chunk = (next_chunk + 1) % (16 * region_pages[stream_region]);
+              if (u_scoreboard.write_allowed(port, addr, 8)) begin
+                tags[port] = write_random(port, 110 + port, addr, 7);
+                in_flight++;
+              end
+            end
+          end
+          @(posedge fclk);
+        end
+        traffic_pause[0] = 1'b0;
+        traffic_pause[1] = 1'b0;
+        while (!stream_stop && page_copy_writes(page) < 16) @(posedge fclk);
+        if (!stream_stop) begin
+          $display("%s: page %0d, %0d write beats on ch%0d from its copy writes there to the page's last copy write", what,
+                   page, beats_taken[channel] - first_beats, channel);
+        end
+      end
+      traffic_pause[0] = 1'b0;
+      traffic_pause[1] = 1'b0;
+    endtask
+
+    task test_migrate_traffic();
+      bit stalled;
+      string what;
+      run_limit = $realtime + 80000.0;
+      what = "migrate_traffic";
+      channels_pressure(100, 100, 0, 64);
+      add_region(4, 28'h0B00000, 4, 1, 4'b0110);
+      add_region(5, 28'h0B00010, 2, 0, 4'b0001);
+      add_region(6, 28'h0B00020, 2, 1, 4'b1111);
+      fill_region(4);
+      wait_quiet(10000, {what, ", fill"});
+
+      // Granule 2 on four channels sends chunks 0 to 3 of each page to ch0 and the other twelve elsewhere.
+      traffic_regions = '{4, 6};
+      traffic_gap = 20;
+      masters_pressure(90, 90, 95);
+      count_write_beats();
+      traffic_background();
+      start_migration(4, 2, 4'b1111, allocate_channel_pages(4, 4'b1111), 0, what);
+      stream_stop = 1'b0;
+      fork
+        stream_after_copy(5, 0, 4, 176, what);
+        begin
+          walk_pages(4, 10000.0, what, stalled);
+          stream_stop = 1'b1;
+        end
+      join
+      counting_beats = 1'b0;
+      if (stalled) recover_stall(what);
+      finish_migration(MIG_DONE, 4, 30000.0, what);
+      traffic_halt();
+      masters_pressure(100, 100, 100);
+      wait_quiet(20000, {what, ", after DONE"});
+      sweep_region(4);
+      wait_quiet(10000, {what, ", sweep"});
+      check_region_image(4, {what, ", region 4 in its new layout"});
+      for (int r = 4; r < 7; r++) disable_region(r);
+    endtask
+
     // reset runs
     function void channel_write_ready(input int channel, input int percent);
       case (channel)
@@ -3057,6 +3224,7 @@ module julgoldite_ilc_tb;
       "migrate": bench.test_migrate();
       "migrate_fault": bench.test_migrate_fault();
       "forward_read": bench.test_forward_read();
+      "migrate_traffic": bench.test_migrate_traffic();
       "reset_fabric": bench.test_reset_fabric();
       "reset_memory": bench.test_reset_memory();
       "reset_ring": bench.test_reset_ring();
