@@ -89,7 +89,7 @@
       "+test=errors",
       "+test=collide,forward_read",
       "+test=migrate,migrate_traffic",
-      "+test=migrate_fault",
+      "+test=migrate_fault,migrate_pressure",
       "+test=reset_fabric",
       "+test=reset_memory",
       "+test=reset_ring",

@@ -2178,7 +2178,7 @@ module julgoldite_ilc_tb;
       disable_region(4);
     endtask
 
-    // migrate_traffic run
+    // migrate_traffic and migrate_pressure runs
     int beats_taken [0:3];
     bit counting_beats = 1'b0;
     bit stream_stop = 1'b0;
@@ -2343,6 +2343,115 @@ module julgoldite_ilc_tb;
       wait_quiet(10000, {what, ", sweep"});
       check_region_image(4, {what, ", region 4 in its new layout"});
       for (int r = 4; r < 7; r++) disable_region(r);
+    endtask
+
+    function void channel_ready_percent(input int channel, input int command_percent, input int write_percent);
+      case (channel)
+        0: begin
+          u_channel0.command_ready_percent = command_percent;
+          u_channel0.write_ready_percent = write_percent;
+        end
+        1: begin
+          u_channel1.command_ready_percent = command_percent;
+          u_channel1.write_ready_percent = write_percent;
+        end
+        2: begin
+          u_channel2.command_ready_percent = command_percent;
+          u_channel2.write_ready_percent = write_percent;
+        end
+        default: begin
+          u_channel3.command_ready_percent = command_percent;
+          u_channel3.write_ready_percent = write_percent;
+        end
+      endcase
+    endfunction
+
+    // The copy write of chunk 0 of each page goes to ch0 and that of chunk 1 to ch1. Both channels stop after the
+    // same number of write beats of their chunk, which leaves the last beats of both chunks inside the block, and
+    // then take write beats again from the same mclk edge at full rate, so both copy writes end in one cycle.
+    // Outside this the two channels take commands and beats at random like the others.
+    task pinch_copy_writes(input int pages, input int beats, input int command_percent, input int write_percent,
+                           input string what);
+      for (int page = 0; page < pages && !stream_stop; page++) begin
+        int first [0:1];
+        int taken [0:1];
+        bit missed;
+        missed = 1'b0;
+        while (!stream_stop && page_copy_reads(page) == 0) @(posedge fclk);
+        channel_ready_percent(0, 100, 100);
+        channel_ready_percent(1, 100, 100);
+        for (int channel = 0; channel < 2 && !stream_stop && !missed; channel++) begin
+          int waited;
+          waited = 0;
+          while (!stream_stop && u_scoreboard.copies_seen(1'b1, channel, page) == 0 && waited < 3000) begin
+            @(posedge mclk);
+            waited++;
+          end
+          missed = u_scoreboard.copies_seen(1'b1, channel, page) == 0;
+          first[channel] = beats_taken[channel];
+          while (!stream_stop && !missed && beats_taken[channel] - first[channel] < beats) @(posedge mclk);
+          #0.1;
+          if (!missed) channel_stall(channel, 1'b1);
+        end
+
+        // A block that keeps chunk 0 until ch0 takes more of it never presents chunk 1 while ch0 is held, which
+        // the interface allows. That page then goes without the pinch.
+        if (missed) begin
+          channel_stall(0, 1'b0);
+          $display("%s: page %0d, no copy write on ch1 while ch0 was held", what, page);
+        end
+
+        // a read of the page, held until the page is done
+        if (!stream_stop) void'(issue_read(page % 2, 120, chunk_address(migration_region, page, 9), 3));
+        wait_fclk(200);
+        for (int channel = 0; channel < 2; channel++) taken[channel] = beats_taken[channel] - first[channel];
+        @(posedge mclk);
+        #0.1;
+        channel_stall(0, 1'b0);
+        channel_stall(1, 1'b0);
+        wait_fclk(100);
+        channel_ready_percent(0, command_percent, write_percent);
+        channel_ready_percent(1, command_percent, write_percent);
+        if (!stream_stop && !missed) begin
+          $display("%s: page %0d, ch0 and ch1 held after %0d and %0d beats of their copy writes", what, page, taken[0],
+                   taken[1]);
+        end
+      end
+      channel_stall(0, 1'b0);
+      channel_stall(1, 1'b0);
+    endtask
+
+    task test_migrate_pressure();
+      bit stalled;
+      string what;
+      run_limit = $realtime + 60000.0;
+      what = "migrate_pressure";
+      channels_pressure(100, 100, 0, 64);
+      masters_pressure(100, 100, 100);
+      add_region(7, 28'h0B00040, 3, 1, 4'b1100);
+      fill_region(7);
+      wait_quiet(10000, {what, ", fill"});
+
+      // random back-pressure on all four channels
+      channels_pressure(60, 45, 0, 64);
+      count_write_beats();
+      start_migration(7, 0, 4'b1111, allocate_channel_pages(3, 4'b1111), 0, what);
+      stream_stop = 1'b0;
+      fork
+        pinch_copy_writes(3, 5, 60, 45, what);
+        begin
+          walk_pages(3, 10000.0, what, stalled);
+          stream_stop = 1'b1;
+        end
+      join
+      counting_beats = 1'b0;
+      if (stalled) recover_stall(what);
+      channels_pressure(100, 100, 0, 64);
+      finish_migration(MIG_DONE, 3, 30000.0, what);
+      sweep_region(7);
+      wait_quiet(10000, {what, ", sweep"});
+      check_region_image(7, {what, ", region 7 in its new layout"});
+      disable_region(7);
     endtask
 
     // reset runs
@@ -3225,6 +3334,7 @@ module julgoldite_ilc_tb;
       "migrate_fault": bench.test_migrate_fault();
       "forward_read": bench.test_forward_read();
       "migrate_traffic": bench.test_migrate_traffic();
+      "migrate_pressure": bench.test_migrate_pressure();
       "reset_fabric": bench.test_reset_fabric();
       "reset_memory": bench.test_reset_memory();
       "reset_ring": bench.test_reset_ring();
