@@ -87,9 +87,9 @@
     "plusargs": [
       "+test=random +seed=1",
       "+test=errors",
-      "+test=collide",
-      "+test=migrate",
-      "+test=migrate_fault",
+      "+test=collide,forward_read",
+      "+test=migrate,migrate_traffic",
+      "+test=migrate_fault,migrate_pressure",
       "+test=reset_fabric",
       "+test=reset_memory",
       "+test=reset_ring",

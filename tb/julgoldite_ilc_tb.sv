@@ -2091,6 +2091,369 @@ module julgoldite_ilc_tb;
       check_region_image(1, "migrate_fault, R18 region 1");
     endtask
 
+    // forward_read run
+    task wait_presented(input int tag, input int limit_cycles);
+      int waited;
+      waited = 0;
+      while (!u_scoreboard.transfer_started(tag) && waited < limit_cycles) begin
+        @(posedge fclk);
+        waited++;
+      end
+    endtask
+
+    // A master forwards the data of its read of one page into its earlier write to another page of the same
+    // channel, and the other port reads the write's bytes in between. The channel model holds that read behind
+    // the write, as a controller may, and returns reads in command order.
+    task forward_into_write(input int r, input int writer, input int variant, input string what);
+      longint unsigned destination;
+      longint unsigned source;
+      logic [7:0][255:0] prior;
+      logic [7:0][255:0] forwarded;
+      logic [7:0][31:0] strobes;
+      logic [255:0] returned;
+      int write_tag;
+      int meeting_tag;
+      int source_tag;
+      real start;
+      destination = chunk_address(r, variant % 2 == 0 ? 0 : 3, 5 + variant) + 64'h40;
+      source = chunk_address(r, variant % 2 == 0 ? 2 : 1, 9 + variant);
+      prior = reference_burst(destination, 0);
+      forwarded = reference_burst(source, 0);
+      strobes = '0;
+      strobes[0] = '1;
+
+      // write command ahead of its data
+      write_tag = expect_write_only(writer, 40, destination, 0, 5, BURST_INCR, forwarded, strobes);
+      push_write_address(writer, 40, destination, 0, 5, BURST_INCR, 1'b0);
+      wait_presented(write_tag, 1000);
+      if (!u_scoreboard.transfer_started(write_tag)) $display("%s: write command not presented before its data", what);
+
+      // read of the write's bytes from the other port
+      u_scoreboard.mark_unknown(destination >> 5, 1);
+      meeting_tag = issue_read(1 - writer, 41, destination, 0);
+      u_scoreboard.capture_read(meeting_tag);
+      wait_presented(meeting_tag, 300);
+      if (!u_scoreboard.transfer_started(meeting_tag)) $display("%s: read of the write's bytes held inside the block", what);
+
+      // the read whose data the write waits for
+      source_tag = issue_read(writer, 42, source, 0);
+      start = $realtime;
+      while (!u_scoreboard.read_done(source_tag) && $realtime - start < 5000.0) @(posedge fclk);
+      if (!u_scoreboard.read_done(source_tag)) begin
+        fail($sformatf("%s: read at %h on port %0d not answered within 5000 ns while port %0d's write at %h waits for its data",
+                       what, source, writer, writer, destination));
+      end
+
+      // The data go in after a hang as well, so that the run can go on.
+      push_write_data(writer, 0, forwarded, strobes);
+      wait_write(write_tag, 3000, {what, ", forwarding write"});
+      wait_read(meeting_tag, 3000, {what, ", read of the write's bytes"});
+      wait_read(source_tag, 3000, {what, ", forwarded read"});
+      if (u_scoreboard.read_returned.exists(meeting_tag)) begin
+        returned = u_scoreboard.read_returned[meeting_tag][0];
+        if (returned != prior[0] && returned != forwarded[0]) begin
+          fail($sformatf("%s: read at %h returned %h, neither the old data %h nor the written %h", what, destination, returned,
+                         prior[0], forwarded[0]));
+        end
+      end
+      u_scoreboard.set_reference(destination, forwarded[0]);
+      wait_quiet(3000, what);
+    endtask
+
+    task test_forward_read();
+      int first_channel;
+      run_limit = $realtime + 60000.0;
+      channels_pressure(100, 100, 0, 64);
+      masters_pressure(100, 100, 100);
+      first_channel = random_below(4);
+      for (int variant = 0; variant < 4; variant++) begin
+        int channel;
+        int writer;
+        channel = (first_channel + variant) % 4;
+        writer = variant % 2;
+        add_region(4, 28'h0A00000 + 28'(16 * variant), 4, variant % 3, 4'b0001 << channel);
+        forward_into_write(4, writer, variant, $sformatf("forward_read, port %0d forwarding on ch%0d", writer, channel));
+        check_channel_image($sformatf("forward_read, variant %0d", variant));
+      end
+      disable_region(4);
+    endtask
+
+    // migrate_traffic and migrate_pressure runs
+    int beats_taken [0:3];
+    bit counting_beats = 1'b0;
+    bit stream_stop = 1'b0;
+
+    // write beats each channel takes
+    task count_write_beats();
+      for (int c = 0; c < 4; c++) beats_taken[c] = 0;
+      counting_beats = 1'b1;
+      fork
+        while (counting_beats) begin
+          @(posedge mclk);
+          if (ch0_wvalid && ch0_wready) beats_taken[0]++;
+          if (ch1_wvalid && ch1_wready) beats_taken[1]++;
+          if (ch2_wvalid && ch2_wready) beats_taken[2]++;
+          if (ch3_wvalid && ch3_wready) beats_taken[3]++;
+        end
+      join_none
+    endtask
+
+    function int page_copy_writes(input int page);
+      int count;
+      count = 0;
+      for (int c = 0; c < 4; c++) count += u_scoreboard.copies_seen(1'b1, c, page);
+      return count;
+    endfunction
+
+    // Polls the pointer and the state until DONE or FAILED, and gives up when the pointer stays put for longer
+    // than a page may take.
+    task walk_pages(input int pages, input real page_limit_ns, input string what, output bit stalled);
+      real moved_at;
+      int last_pointer;
+      int pointer;
+      int state;
+      int region;
+      int reason;
+      stalled = 1'b0;
+      last_pointer = 0;
+      moved_at = $realtime;
+      forever begin
+        read_migration(state, region, reason);
+        read_pointer(pointer);
+        if (pointer != last_pointer) begin
+          if (pointer < last_pointer || pointer > pages) begin
+            fail($sformatf("%s: MIG_POINTER went from %0d to %0d in a region of %0d pages", what, last_pointer, pointer, pages));
+          end
+          last_pointer = pointer;
+          moved_at = $realtime;
+        end
+        if (state == MIG_DONE || state == MIG_FAILED) return;
+        if ($realtime - moved_at > page_limit_ns) begin
+          fail($sformatf("%s: page %0d never done, MIG_POINTER stays at %0d and MIG_STATUS at state %0d for %0.0f ns",
+                         what, pointer, pointer, state, page_limit_ns));
+          stalled = 1'b1;
+          return;
+        end
+        repeat (20) @(posedge rclk);
+      end
+    endtask
+
+    // After a stall a fabric reset makes the copy start the page again, so the run can go on.
+    task recover_stall(input string what);
+      traffic_halt();
+      channels_pressure(100, 100, 0, 64);
+      reset_pulse(1'b1, 1'b0, 1'b0, 50.0);
+      wait_ports_ready(2000.0, what);
+    endtask
+
+    function int page_copy_reads(input int page);
+      int count;
+      count = 0;
+      for (int c = 0; c < 4; c++) count += u_scoreboard.copies_seen(1'b0, c, page);
+      return count;
+    endfunction
+
+    // Once the copy writes of a page to the channel are all presented, other writes to that channel follow until
+    // about the given number of channel beats have passed there. Random traffic pauses from the page's first copy
+    // read until then, so that no request held for the page stands in the way of these writes.
+    task stream_after_copy(input int stream_region, input int channel, input int pages, input int beats,
+                           input string what);
+      int next_chunk;
+      next_chunk = 0;
+      for (int page = 0; page < pages && !stream_stop; page++) begin
+        int due;
+        int first_beats;
+        int tags [0:1];
+        tags = '{-1, -1};
+        due = u_scoreboard.copy_writes_due(migration_region, channel, page);
+        while (!stream_stop && page_copy_reads(page) == 0) @(posedge fclk);
+        traffic_pause[0] = 1'b1;
+        traffic_pause[1] = 1'b1;
+        while (!stream_stop && u_scoreboard.copies_seen(1'b1, channel, page) < due) @(posedge fclk);
+        first_beats = beats_taken[channel];
+
+        // at most one write of 16 channel beats in flight per port
+        while (!stream_stop && page_copy_writes(page) < 16) begin
+          int in_flight;
+          in_flight = 0;
+          for (int port = 0; port < 2; port++) begin
+            if (tags[port] >= 0 && !u_scoreboard.write_done(tags[port])) in_flight++;
+          end
+          if (beats_taken[channel] - first_beats + 16 * in_flight >= beats) break;
+          for (int port = 0; port < 2; port++) begin
+            if ((tags[port] < 0 || u_scoreboard.write_done(tags[port]))
+                && beats_taken[channel] - first_beats + 16 * (in_flight + 1) <= beats + 15) begin
+              longint unsigned addr;
+              addr = chunk_address(stream_region, next_chunk / 16, next_chunk % 16);
+              next_chunk = (next_chunk + 1) % (16 * region_pages[stream_region]);
+              if (u_scoreboard.write_allowed(port, addr, 8)) begin
+                tags[port] = write_random(port, 110 + port, addr, 7);
+                in_flight++;
+              end
+            end
+          end
+          @(posedge fclk);
+        end
+        traffic_pause[0] = 1'b0;
+        traffic_pause[1] = 1'b0;
+        while (!stream_stop && page_copy_writes(page) < 16) @(posedge fclk);
+        if (!stream_stop) begin
+          $display("%s: page %0d, %0d write beats on ch%0d from its copy writes there to the page's last copy write", what,
+                   page, beats_taken[channel] - first_beats, channel);
+        end
+      end
+      traffic_pause[0] = 1'b0;
+      traffic_pause[1] = 1'b0;
+    endtask
+
+    task test_migrate_traffic();
+      bit stalled;
+      string what;
+      run_limit = $realtime + 80000.0;
+      what = "migrate_traffic";
+      channels_pressure(100, 100, 0, 64);
+      add_region(4, 28'h0B00000, 4, 1, 4'b0110);
+      add_region(5, 28'h0B00010, 2, 0, 4'b0001);
+      add_region(6, 28'h0B00020, 2, 1, 4'b1111);
+      fill_region(4);
+      wait_quiet(10000, {what, ", fill"});
+
+      // Granule 2 on four channels sends chunks 0 to 3 of each page to ch0 and the other twelve elsewhere.
+      traffic_regions = '{4, 6};
+      traffic_gap = 20;
+      masters_pressure(90, 90, 95);
+      count_write_beats();
+      traffic_background();
+      start_migration(4, 2, 4'b1111, allocate_channel_pages(4, 4'b1111), 0, what);
+      stream_stop = 1'b0;
+      fork
+        stream_after_copy(5, 0, 4, 176, what);
+        begin
+          walk_pages(4, 10000.0, what, stalled);
+          stream_stop = 1'b1;
+        end
+      join
+      counting_beats = 1'b0;
+      if (stalled) recover_stall(what);
+      finish_migration(MIG_DONE, 4, 30000.0, what);
+      traffic_halt();
+      masters_pressure(100, 100, 100);
+      wait_quiet(20000, {what, ", after DONE"});
+      sweep_region(4);
+      wait_quiet(10000, {what, ", sweep"});
+      check_region_image(4, {what, ", region 4 in its new layout"});
+      for (int r = 4; r < 7; r++) disable_region(r);
+    endtask
+
+    function void channel_ready_percent(input int channel, input int command_percent, input int write_percent);
+      case (channel)
+        0: begin
+          u_channel0.command_ready_percent = command_percent;
+          u_channel0.write_ready_percent = write_percent;
+        end
+        1: begin
+          u_channel1.command_ready_percent = command_percent;
+          u_channel1.write_ready_percent = write_percent;
+        end
+        2: begin
+          u_channel2.command_ready_percent = command_percent;
+          u_channel2.write_ready_percent = write_percent;
+        end
+        default: begin
+          u_channel3.command_ready_percent = command_percent;
+          u_channel3.write_ready_percent = write_percent;
+        end
+      endcase
+    endfunction
+
+    // The copy write of chunk 0 of each page goes to ch0 and that of chunk 1 to ch1. Both channels stop after the
+    // same number of write beats of their chunk, which leaves the last beats of both chunks inside the block, and
+    // then take write beats again from the same mclk edge at full rate, so both copy writes end in one cycle.
+    // Outside this the two channels take commands and beats at random like the others.
+    task pinch_copy_writes(input int pages, input int beats, input int command_percent, input int write_percent,
+                           input string what);
+      for (int page = 0; page < pages && !stream_stop; page++) begin
+        int first [0:1];
+        int taken [0:1];
+        bit missed;
+        missed = 1'b0;
+        while (!stream_stop && page_copy_reads(page) == 0) @(posedge fclk);
+        channel_ready_percent(0, 100, 100);
+        channel_ready_percent(1, 100, 100);
+        for (int channel = 0; channel < 2 && !stream_stop && !missed; channel++) begin
+          int waited;
+          waited = 0;
+          while (!stream_stop && u_scoreboard.copies_seen(1'b1, channel, page) == 0 && waited < 3000) begin
+            @(posedge mclk);
+            waited++;
+          end
+          missed = u_scoreboard.copies_seen(1'b1, channel, page) == 0;
+          first[channel] = beats_taken[channel];
+          while (!stream_stop && !missed && beats_taken[channel] - first[channel] < beats) @(posedge mclk);
+          #0.1;
+          if (!missed) channel_stall(channel, 1'b1);
+        end
+
+        // A block that keeps chunk 0 until ch0 takes more of it never presents chunk 1 while ch0 is held, which
+        // the interface allows. That page then goes without the pinch.
+        if (missed) begin
+          channel_stall(0, 1'b0);
+          $display("%s: page %0d, no copy write on ch1 while ch0 was held", what, page);
+        end
+
+        // a read of the page, held until the page is done
+        if (!stream_stop) void'(issue_read(page % 2, 120, chunk_address(migration_region, page, 9), 3));
+        wait_fclk(200);
+        for (int channel = 0; channel < 2; channel++) taken[channel] = beats_taken[channel] - first[channel];
+        @(posedge mclk);
+        #0.1;
+        channel_stall(0, 1'b0);
+        channel_stall(1, 1'b0);
+        wait_fclk(100);
+        channel_ready_percent(0, command_percent, write_percent);
+        channel_ready_percent(1, command_percent, write_percent);
+        if (!stream_stop && !missed) begin
+          $display("%s: page %0d, ch0 and ch1 held after %0d and %0d beats of their copy writes", what, page, taken[0],
+                   taken[1]);
+        end
+      end
+      channel_stall(0, 1'b0);
+      channel_stall(1, 1'b0);
+    endtask
+
+    task test_migrate_pressure();
+      bit stalled;
+      string what;
+      run_limit = $realtime + 60000.0;
+      what = "migrate_pressure";
+      channels_pressure(100, 100, 0, 64);
+      masters_pressure(100, 100, 100);
+      add_region(7, 28'h0B00040, 3, 1, 4'b1100);
+      fill_region(7);
+      wait_quiet(10000, {what, ", fill"});
+
+      // random back-pressure on all four channels
+      channels_pressure(60, 45, 0, 64);
+      count_write_beats();
+      start_migration(7, 0, 4'b1111, allocate_channel_pages(3, 4'b1111), 0, what);
+      stream_stop = 1'b0;
+      fork
+        pinch_copy_writes(3, 5, 60, 45, what);
+        begin
+          walk_pages(3, 10000.0, what, stalled);
+          stream_stop = 1'b1;
+        end
+      join
+      counting_beats = 1'b0;
+      if (stalled) recover_stall(what);
+      channels_pressure(100, 100, 0, 64);
+      finish_migration(MIG_DONE, 3, 30000.0, what);
+      sweep_region(7);
+      wait_quiet(10000, {what, ", sweep"});
+      check_region_image(7, {what, ", region 7 in its new layout"});
+      disable_region(7);
+    endtask
+
     // reset runs
     function void channel_write_ready(input int channel, input int percent);
       case (channel)
@@ -2969,6 +3332,9 @@ module julgoldite_ilc_tb;
       "collide": bench.test_collide();
       "migrate": bench.test_migrate();
       "migrate_fault": bench.test_migrate_fault();
+      "forward_read": bench.test_forward_read();
+      "migrate_traffic": bench.test_migrate_traffic();
+      "migrate_pressure": bench.test_migrate_pressure();
       "reset_fabric": bench.test_reset_fabric();
       "reset_memory": bench.test_reset_memory();
       "reset_ring": bench.test_reset_ring();
