@@ -67,12 +67,18 @@ module ilc_region_unit
 
   // station messages
   logic receive;
+  logic take;
+  logic need_restore;
 
   assign receive = station_request_seen && !station_acknowledge;
 
+  // Until our own restore request has been delivered, a message is the tail of a restore that the station began
+  // before our last reset. It is acknowledged and dropped, so stale descriptors or a stale end cannot land.
+  assign take = receive && !need_restore;
+
   // A start can only come from a station that has been restored, so one seen while restoring is stale.
-  assign migration_message = receive && ((station_message.kind == STATION_MIGRATION_START && restored)
-                                         || station_message.kind == STATION_MIGRATION_RESTORE);
+  assign migration_message = take && ((station_message.kind == STATION_MIGRATION_START && restored)
+                                      || station_message.kind == STATION_MIGRATION_RESTORE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,7 +99,7 @@ module ilc_region_unit
   always_comb begin
     descriptor_write = '0;
     descriptor_value = station_message.descriptor;
-    if (receive && station_message.kind == STATION_DESCRIPTOR) begin
+    if (take && station_message.kind == STATION_DESCRIPTOR) begin
       descriptor_write[station_message.region] = 1'b1;
     end else if (finish) begin
       descriptor_write[migration_region] = 1'b1;
@@ -161,7 +167,9 @@ module ilc_region_unit
   logic [27:0] migration_limit;
 
   // A restore or a start lands the pointer on a page that may be past the end, so the copy page and its compare
-  // with the limit, all registered, are read only once they have settled after the last change.
+  // with the limit, all registered, are read only once they have settled after the last change. A copy starts or
+  // finishes only once the unit is restored. A restore cut short by a ring reset is followed by the defaults, so
+  // its migration message alone must not set the engine going.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       layout_change_before <= 1'b0;
@@ -175,7 +183,7 @@ module ilc_region_unit
     past_end <= copy_page > migration_limit;
   end
 
-  assign settled = !receive && !layout_change && !layout_change_before;
+  assign settled = restored && !receive && !layout_change && !layout_change_before;
   assign finish = state == MIG_COPY && start_pending && settled && past_end;
   assign copy_start = state == MIG_COPY && start_pending && settled && !past_end;
 
@@ -211,7 +219,7 @@ module ilc_region_unit
         need_failed <= 1'b0;
         mark_pending <= station_message.kind == STATION_MIGRATION_START || station_message.state == MIG_DRAIN;
         drain_armed <= 1'b0;
-      end else if (receive && station_message.kind == STATION_PAGE_RECORDED && awaiting_record) begin
+      end else if (take && station_message.kind == STATION_PAGE_RECORDED && awaiting_record) begin
         migration_pointer <= migration_pointer + 1'b1;
         awaiting_record <= 1'b0;
         need_page_done <= 1'b0;
@@ -259,7 +267,7 @@ module ilc_region_unit
     if (migration_message) begin
       change = 1'b1;
     end
-    if (receive && station_message.kind == STATION_PAGE_RECORDED && awaiting_record) begin
+    if (take && station_message.kind == STATION_PAGE_RECORDED && awaiting_record) begin
       change = 1'b1;
     end
     if (state == MIG_DRAIN && drain_armed && drain_clear) begin
@@ -293,7 +301,6 @@ module ilc_region_unit
   // restore and dump bookkeeping
   logic       ring_was_reset;
   logic       ring_reset_end;
-  logic       need_restore;
   logic       need_dump;
   logic [3:0] dump_index;
   logic       page_done_sent;
@@ -312,7 +319,7 @@ module ilc_region_unit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       restored <= 1'b0;
-    end else if (receive && station_message.kind == STATION_RESTORE_END) begin
+    end else if (take && station_message.kind == STATION_RESTORE_END) begin
       restored <= 1'b1;
     end
   end
