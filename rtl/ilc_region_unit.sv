@@ -410,7 +410,9 @@ module ilc_region_unit
     end else begin
       case (send_state)
         SEND_IDLE: begin
-          if (next_any && ring_rst_n && !unit_acknowledge_seen) begin
+          // No launch in the cycle a ring reset ends, since the dump index and the owed items change in that
+          // cycle and the message taken now would be built from the old ones.
+          if (next_any && ring_rst_n && !ring_was_reset && !unit_acknowledge_seen) begin
             send_state <= SEND_REQUEST;
             send_item <= next_item;
             unit_request <= 1'b1;

@@ -292,10 +292,12 @@ module ilc_ring_station
   );
 
   // A unit message waits for a cycle without an accepted ring write, so the two never load one register together.
+  logic message_waiting;
   logic message_take;
   logic region_load;
 
-  assign message_take = unit_request_sync && !unit_acknowledge && !write_accept;
+  assign message_waiting = unit_request_sync && !unit_acknowledge;
+  assign message_take = message_waiting && !write_accept;
 
   // A unit that was reset while the station still waited for its dump asks for a restore: both sides lost their
   // state, so the station drops the part of the dump it has and restores defaults.
@@ -320,8 +322,10 @@ module ilc_ring_station
     end
   end
 
+  // Nothing is launched while a unit message waits. A restore request sets the restore step back to 0 as it is
+  // taken, and a message launched in that cycle would be built from the old step.
   always_comb begin
-    send_launch = send_state == SEND_IDLE;
+    send_launch = send_state == SEND_IDLE && !message_waiting;
     send_region = migration_region;
     if (restore_active) begin
       if (restore_step == RESTORE_END_STEP) begin
