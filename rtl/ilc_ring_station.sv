@@ -393,6 +393,11 @@ module ilc_ring_station
             if (restore_active) begin
               restore_step <= restore_step + 4'd1;
               restore_active <= restore_step != RESTORE_END_STEP;
+              // The restore's migration message carries a start accepted during the restore, so it is not
+              // sent again. A start accepted in this very cycle is set again by the ring write below.
+              if (restore_step == RESTORE_MIGRATION_STEP) begin
+                start_pending <= 1'b0;
+              end
             end else if (send_kind == STATION_DESCRIPTOR) begin
               region_dirty[send_region] <= 1'b0;
             end else if (send_kind == STATION_MIGRATION_START) begin
