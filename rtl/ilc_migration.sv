@@ -96,6 +96,7 @@ module ilc_migration
   logic [4:0]          read_chunk;
   logic [4:0]          written_chunks;
   logic                read_outstanding;
+  logic                read_abandoned;
   logic                retried;
   buffer_state_t       buffer_state;
   logic [3:0]          buffer_chunk;
@@ -141,6 +142,19 @@ module ilc_migration
 
   assign place_settled = quiet_cycles == 2'd3;
 
+  // The crossbar grants a cycle after it decides, so a grant is judged by the kind asked for in the deciding
+  // cycle.
+  logic granted_write;
+  logic read_granted;
+  logic write_granted;
+
+  always_ff @(posedge clk) begin
+    granted_write <= copy_write;
+  end
+
+  assign read_granted = copy_granted && !granted_write;
+  assign write_granted = copy_granted && granted_write;
+
   assign want_write = running && buffer_state == BUFFER_FULL && !buffer_error && place_settled;
   assign want_read = running && !read_chunk[4] && !read_outstanding && !page_busy && place_settled;
   assign copy_ask = (want_write || want_read) && !memory_error;
@@ -149,7 +163,14 @@ module ilc_migration
   assign copy_addr = {want_write ? write_place[25:0] : read_place[25:0], 8'd0};
 
   // chunk buffer
-  assign copy_data_ready = running && (buffer_state == BUFFER_EMPTY || buffer_state == BUFFER_FILLING);
+  logic chunk_ready;
+  logic chunk_beat;
+  logic read_returned;
+
+  assign chunk_ready = running && (buffer_state == BUFFER_EMPTY || buffer_state == BUFFER_FILLING);
+  assign copy_data_ready = chunk_ready || read_abandoned;
+  assign chunk_beat = copy_data_valid && chunk_ready && !read_abandoned;
+  assign read_returned = copy_data_valid && copy_data_ready && copy_data_last;
 
   for (genvar beat = 0; beat < 8; beat++) begin : g_chunk
     logic         beat_clock;
@@ -157,7 +178,7 @@ module ilc_migration
 
     ilc_clock_gate u_beat_gate (
       .clk(clk),
-      .enable(copy_data_valid && copy_data_ready && fill_beat == 3'(beat)),
+      .enable(chunk_beat && fill_beat == 3'(beat)),
       .test_enable(scan_en),
       .gclk(beat_clock)
     );
@@ -174,6 +195,31 @@ module ilc_migration
     for (int channel = 0; channel < CHANNELS; channel++) begin
       if (copy_read[channel]) begin
         copy_read_data = chunk_buffer[copy_read_beat[channel]];
+      end
+    end
+  end
+
+  // The copy read owed by the merge outlives its run. A run that ends or starts over before its read has
+  // returned leaves the read's beats to be taken and dropped, and the next run's first read waits for them.
+  logic run_ends;
+
+  assign run_ends = !copy_active || copy_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || memory_error) begin
+      read_outstanding <= 1'b0;
+      read_abandoned <= 1'b0;
+    end else begin
+      if (read_granted) begin
+        read_outstanding <= 1'b1;
+      end else if (read_returned) begin
+        read_outstanding <= 1'b0;
+      end
+
+      if (run_ends && (read_granted || (read_outstanding && !read_returned))) begin
+        read_abandoned <= 1'b1;
+      end else if (read_returned) begin
+        read_abandoned <= 1'b0;
       end
     end
   end
@@ -195,7 +241,6 @@ module ilc_migration
       running <= 1'b0;
       read_chunk <= 5'd0;
       written_chunks <= 5'd0;
-      read_outstanding <= 1'b0;
       retried <= 1'b0;
       buffer_state <= BUFFER_EMPTY;
       buffer_chunk <= 4'd0;
@@ -211,7 +256,6 @@ module ilc_migration
       restart_wait <= running || restart_wait || copy_start;
       read_chunk <= 5'd0;
       written_chunks <= 5'd0;
-      read_outstanding <= 1'b0;
       buffer_state <= BUFFER_EMPTY;
       buffer_error <= 1'b0;
       fill_beat <= 3'd0;
@@ -227,7 +271,6 @@ module ilc_migration
         restart_wait <= 1'b0;
         read_chunk <= 5'd0;
         written_chunks <= 5'd0;
-        read_outstanding <= 1'b0;
         retried <= 1'b0;
         buffer_state <= BUFFER_EMPTY;
         buffer_chunk <= 4'd0;
@@ -235,13 +278,8 @@ module ilc_migration
         fill_beat <= 3'd0;
         target_valid <= '0;
       end else if (running) begin
-        // read grant
-        if (copy_granted && !copy_write) begin
-          read_outstanding <= 1'b1;
-        end
-
         // data landing in the buffer
-        if (copy_data_valid && copy_data_ready) begin
+        if (chunk_beat) begin
           fill_beat <= fill_beat + 1'b1;
           if (buffer_state == BUFFER_EMPTY) begin
             buffer_state <= BUFFER_FILLING;
@@ -251,7 +289,6 @@ module ilc_migration
             buffer_error <= buffer_error || copy_data_error;
           end
           if (copy_data_last) begin
-            read_outstanding <= 1'b0;
             fill_beat <= 3'd0;
             // A chunk with a read error is dropped and read again once; a second error ends the copy.
             if (buffer_error || copy_data_error) begin
@@ -270,7 +307,7 @@ module ilc_migration
         end
 
         // write grant and the movers taking the chunk
-        if (copy_granted && copy_write) begin
+        if (write_granted) begin
           buffer_state <= BUFFER_WRITING;
         end
         if (copy_fetched != '0) begin
