@@ -227,11 +227,20 @@ module ilc_migration
   // page done rule
   logic [CHANNELS-1:0]      target_valid;
   logic [CHANNELS-1:0][7:0] target;
-  logic [CHANNELS-1:0]      channel_sent;
+  logic [CHANNELS-1:0]      target_reached;
 
   always_comb begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      channel_sent[channel] = !target_valid[channel] || !(8'(writes_sent[channel] - target[channel]) >= 8'd128);
+      target_reached[channel] = !(8'(writes_sent[channel] - target[channel]) >= 8'd128);
+    end
+  end
+
+  logic [2:0] done_count;
+
+  always_comb begin
+    done_count = '0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      done_count = done_count + 3'(copy_done[channel]);
     end
   end
 
@@ -314,17 +323,18 @@ module ilc_migration
           buffer_state <= BUFFER_EMPTY;
         end
 
-        // completion on the channel
+        // Completion on the channel. A target is dropped as soon as the channel has sent past it, because the
+        // 8-bit distance wraps after 128 beats of other writes.
         for (int channel = 0; channel < CHANNELS; channel++) begin
           if (copy_done[channel]) begin
             target_valid[channel] <= 1'b1;
             target[channel] <= writes_pushed[channel];
+          end else if (target_reached[channel]) begin
+            target_valid[channel] <= 1'b0;
           end
         end
-        if (copy_done != '0) begin
-          written_chunks <= written_chunks + 1'b1;
-        end
-        if (written_chunks[4] && channel_sent == '1) begin
+        written_chunks <= written_chunks + 5'(done_count);
+        if (written_chunks[4] && target_valid == '0) begin
           running <= 1'b0;
           page_copied <= 1'b1;
         end
