@@ -292,10 +292,12 @@ module ilc_ring_station
   );
 
   // A unit message waits for a cycle without an accepted ring write, so the two never load one register together.
+  logic message_waiting;
   logic message_take;
   logic region_load;
 
-  assign message_take = unit_request_sync && !unit_acknowledge && !write_accept;
+  assign message_waiting = unit_request_sync && !unit_acknowledge;
+  assign message_take = message_waiting && !write_accept;
 
   // A unit that was reset while the station still waited for its dump asks for a restore: both sides lost their
   // state, so the station drops the part of the dump it has and restores defaults.
@@ -320,8 +322,10 @@ module ilc_ring_station
     end
   end
 
+  // Nothing is launched while a unit message waits. A restore request sets the restore step back to 0 as it is
+  // taken, and a message launched in that cycle would be built from the old step.
   always_comb begin
-    send_launch = send_state == SEND_IDLE;
+    send_launch = send_state == SEND_IDLE && !message_waiting;
     send_region = migration_region;
     if (restore_active) begin
       if (restore_step == RESTORE_END_STEP) begin
@@ -389,6 +393,11 @@ module ilc_ring_station
             if (restore_active) begin
               restore_step <= restore_step + 4'd1;
               restore_active <= restore_step != RESTORE_END_STEP;
+              // The restore's migration message carries a start accepted during the restore, so it is not
+              // sent again. A start accepted in this very cycle is set again by the ring write below.
+              if (restore_step == RESTORE_MIGRATION_STEP) begin
+                start_pending <= 1'b0;
+              end
             end else if (send_kind == STATION_DESCRIPTOR) begin
               region_dirty[send_region] <= 1'b0;
             end else if (send_kind == STATION_MIGRATION_START) begin
