@@ -89,7 +89,7 @@
       "+test=errors",
       "+test=collide",
       "+test=migrate",
-      "+test=migrate_fault",
+      "+test=migrate_fault,migrate_restart",
       "+test=reset_fabric",
       "+test=reset_memory",
       "+test=reset_ring",

@@ -2422,6 +2422,99 @@ module julgoldite_ilc_tb;
       check_channel_image("reset_min");
     endtask
 
+    // migrate_restart run
+    task set_migration_target(input int r, input int granule, input logic [3:0] mask, input logic [21:0] channel_base);
+      ring_write_expect(REG_MIG_REGION, 32'(r), ANSWER_OK, "MIG_REGION");
+      ring_write_expect(REG_MIG_LAYOUT, 32'(granule) | (32'(mask) << 8), ANSWER_OK, "MIG_LAYOUT");
+      ring_write_expect(REG_MIG_CHANNEL_BASE, 32'(channel_base), ANSWER_OK, "MIG_CHANNEL_BASE");
+      migration_region = r;
+      migration_granule = granule;
+      migration_mask = mask;
+      migration_channel_base = channel_base;
+    endtask
+
+    task check_migrated_region(input int r, input string what);
+      sweep_region(r);
+      wait_quiet(10000, what);
+      check_region_image(r, what);
+    endtask
+
+    function logic [3:0] other_pair(input int r);
+      return region_mask[r] == 4'b0011 ? 4'b1100 : 4'b0011;
+    endfunction
+
+    // Rewrites of disabled regions put descriptor messages ahead of the station's own start message, so a copy
+    // begun on the restore has moved past chunk 0 when that message reaches the unit.
+    task rewrite_disabled_regions(input int count);
+      for (int r = 7; r > 7 - count; r--) begin
+        ring_write_expect(region_register(r, 2), 32'h0, ANSWER_OK, "rewrite of a disabled region");
+      end
+    endtask
+
+    task test_migrate_restart();
+      real start_delays [0:12];
+      int start_rewrites [0:12];
+      real resume_delays [0:4];
+      int resume_rewrites [0:4];
+      int granules [0:5];
+      logic [3:0] masks [0:5];
+      int target_granules [0:5];
+      logic [3:0] target_masks [0:5];
+      run_limit = $realtime + 100000.0;
+      start_delays = '{60.0, 95.0, 130.0, 170.0, 210.0, 250.0, 60.0, 95.0, 130.0, 170.0, 210.0, 250.0, 2000.0};
+      start_rewrites = '{0, 0, 0, 0, 0, 0, 2, 2, 2, 2, 2, 2, 2};
+      resume_delays = '{0.0, 60.0, 0.0, 60.0, 2000.0};
+      resume_rewrites = '{0, 0, 2, 2, 0};
+      granules = '{1, 0, 2, 1, 0, 4};
+      masks = '{4'b0011, 4'b0001, 4'b0101, 4'b1100, 4'b0010, 4'b0011};
+      target_granules = '{1, 0, 0, 1, 3, 1};
+      target_masks = '{4'b1100, 4'b0100, 4'b1010, 4'b0011, 4'b1000, 4'b0100};
+      channels_pressure(100, 100, 0, 64);
+      masters_pressure(100, 100, 100);
+      for (int r = 5; r < 8; r++) disable_region(r);
+
+      // start written while the unit is restored
+      foreach (start_delays[trial]) begin
+        string what;
+        int i;
+        i = trial % 6;
+        what = $sformatf("migrate_restart, start %0.0f ns after a fabric reset, %0d rewrites", start_delays[trial],
+                         start_rewrites[trial]);
+        add_region(4, 28'h0740000, 1, granules[i], masks[i]);
+        set_migration_target(4, target_granules[i], target_masks[i], allocate_channel_pages(1, target_masks[i]));
+        reset_pulse(1'b1, 1'b0, 1'b0, RESET_MINIMUM);
+        #(start_delays[trial]);
+        rewrite_disabled_regions(start_rewrites[trial]);
+        u_scoreboard.begin_migration(4, layout_word(migration_granule, migration_mask, migration_channel_base));
+        ring_write_expect(REG_MIG_COMMAND, 32'h1, ANSWER_OK, what);
+        wait_ports_ready(3000.0, what);
+        finish_migration(MIG_DONE, 1, 20000.0, what);
+        check_migrated_region(4, what);
+      end
+
+      // resume from FAILED right after a fabric reset
+      foreach (resume_delays[trial]) begin
+        string what;
+        what = $sformatf("migrate_restart, resume %0.0f ns after a fabric reset, %0d rewrites", resume_delays[trial],
+                         resume_rewrites[trial]);
+        add_region(5, 28'h0740010 + 28'(16 * trial), 2, granules[trial], masks[trial]);
+        arm_copy_error(5, 1, 3 + trial, 2);
+        start_migration(5, target_granules[trial], target_masks[trial], allocate_channel_pages(2, target_masks[trial]), 0,
+                        what);
+        finish_migration(MIG_FAILED, 1, 20000.0, what);
+        clear_error_lines();
+        reset_pulse(1'b1, 1'b0, 1'b0, RESET_MINIMUM);
+        #(resume_delays[trial]);
+        ring_write_expect(REG_MIG_REGION, 32'h5, ANSWER_OK, "MIG_REGION");
+        rewrite_disabled_regions(resume_rewrites[trial]);
+        u_scoreboard.begin_migration(5, layout_word(migration_granule, migration_mask, migration_channel_base));
+        ring_write_expect(REG_MIG_COMMAND, 32'h1, ANSWER_OK, what);
+        wait_ports_ready(3000.0, what);
+        finish_migration(MIG_DONE, 2, 20000.0, what);
+        check_migrated_region(5, what);
+      end
+    endtask
+
     // workload run
     bit streaming = 1'b0;
     int read_cursor = 0;
@@ -2973,6 +3066,7 @@ module julgoldite_ilc_tb;
       "reset_memory": bench.test_reset_memory();
       "reset_ring": bench.test_reset_ring();
       "reset_min": bench.test_reset_min();
+      "migrate_restart": bench.test_migrate_restart();
       "workload": bench.test_workload();
       "latency": bench.test_latency();
       "ring": bench.test_ring();
