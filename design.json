@@ -90,7 +90,7 @@
       "+test=collide",
       "+test=migrate",
       "+test=migrate_fault,migrate_restart",
-      "+test=reset_fabric",
+      "+test=reset_fabric,restore_fabric_twice,open_fabric_twice",
       "+test=reset_memory",
       "+test=reset_ring",
       "+test=reset_min",

@@ -2515,6 +2515,54 @@ module julgoldite_ilc_tb;
       end
     endtask
 
+    // restore_fabric_twice run
+    task test_restore_fabric_twice();
+      real gaps [0:5];
+      run_limit = $realtime + 100000.0;
+      gaps = '{270.0, 280.0, 290.0, 298.0, 305.0, 600.0};
+      channels_pressure(100, 100, 0, 64);
+      masters_pressure(100, 100, 100);
+      foreach (gaps[i]) begin
+        string what;
+        what = $sformatf("restore_fabric_twice, second reset %0.0f ns after the first", gaps[i]);
+        configure_region(3, 28'h0123400, 3, 1, 4'b0011, allocate_channel_pages(3, 4'b0011));
+        start_migration(3, 1, 4'b1100, i == 0 ? 22'h002000 : allocate_channel_pages(3, 4'b1100), 0, what);
+        wait_pointer(1, 20000.0, what);
+        reset_pulse(1'b1, 1'b0, 1'b0, RESET_MINIMUM);
+        #(gaps[i]);
+        reset_pulse(1'b1, 1'b0, 1'b0, RESET_MINIMUM);
+        wait_ports_ready(3000.0, what);
+        finish_migration(MIG_DONE, 3, 30000.0, what);
+        ring_read_expect(region_register(3, 0), 32'h0123400, what);
+        ring_read_expect(region_register(3, 1), 32'h0123402, what);
+        check_migrated_region(3, what);
+      end
+    endtask
+
+    // open_fabric_twice run
+    task test_open_fabric_twice();
+      run_limit = $realtime + 60000.0;
+      channels_pressure(100, 100, 0, 64);
+      masters_pressure(100, 100, 100);
+      add_region(0, 28'h0750000, 2, 0, 4'b1111);
+      add_region(1, 28'h0750010, 2, 2, 4'b0101);
+      add_region(2, 28'h0750020, 1, 4, 4'b1000);
+      add_region(3, 28'h0750040, 3, 1, 4'b0011);
+      add_region(4, 28'h0750030, 3, 1, 4'b0110);
+      for (int r = 5; r < 8; r++) disable_region(r);
+      for (int i = 0; i < 16; i++) begin
+        real gap;
+        int r;
+        gap = 290.0 + 2.0 * i;
+        r = i % 5;
+        reset_pulse(1'b1, 1'b0, 1'b0, RESET_MINIMUM);
+        #(gap);
+        reset_pulse(1'b1, 1'b0, 1'b0, RESET_MINIMUM);
+        first_access(r, $sformatf("open_fabric_twice, region %0d, second reset %0.0f ns after the first", r, gap));
+      end
+      check_channel_image("open_fabric_twice");
+    endtask
+
     // workload run
     bit streaming = 1'b0;
     int read_cursor = 0;
@@ -3067,6 +3115,8 @@ module julgoldite_ilc_tb;
       "reset_ring": bench.test_reset_ring();
       "reset_min": bench.test_reset_min();
       "migrate_restart": bench.test_migrate_restart();
+      "restore_fabric_twice": bench.test_restore_fabric_twice();
+      "open_fabric_twice": bench.test_open_fabric_twice();
       "workload": bench.test_workload();
       "latency": bench.test_latency();
       "ring": bench.test_ring();
