@@ -93,7 +93,7 @@
       "+test=reset_fabric,restore_fabric_twice,open_fabric_twice",
       "+test=reset_memory",
       "+test=reset_ring",
-      "+test=reset_min",
+      "+test=reset_min,restore_ring_late",
       "+test=workload",
       "+test=latency",
       "+test=ring,capture"

@@ -2563,6 +2563,58 @@ module julgoldite_ilc_tb;
       check_channel_image("open_fabric_twice");
     endtask
 
+    // restore_ring_late run
+    task test_restore_ring_late();
+      real gaps [0:7];
+      run_limit = $realtime + 80000.0;
+      gaps = '{150.0, 295.0, 297.0, 299.0, 301.0, 303.0, 305.0, 600.0};
+      channels_pressure(100, 100, 0, 64);
+      masters_pressure(100, 100, 100);
+      foreach (gaps[i]) begin
+        string what;
+        longint unsigned copies;
+        int state;
+        int region;
+        int reason;
+        what = $sformatf("restore_ring_late, ring reset %0.0f ns after a fabric reset", gaps[i]);
+        add_region(6, 28'h0760000 + 28'(16 * i), 3, 0, 4'b0011);
+        start_migration(6, 0, 4'b1100, allocate_channel_pages(3, 4'b1100), 0, what);
+        wait_pointer(1, 20000.0, what);
+        reset_pulse(1'b1, 1'b0, 1'b0, RESET_MINIMUM);
+        #(gaps[i]);
+        reset_pulse(1'b0, 1'b0, 1'b1, RESET_MINIMUM);
+        copies = u_scoreboard.copy_reads + u_scoreboard.copy_writes;
+        wait_ports_ready(3000.0, what);
+        repeat (4) @(posedge rclk);
+        wait_status_clear(3000.0, what);
+        read_migration(state, region, reason);
+
+        // Either both sides went to the defaults, or the unit was restored first and dumped its state.
+        if (state == MIG_IDLE) begin
+          $display("%s: station and unit at the defaults", what);
+          u_scoreboard.end_migration(6, 1'b0, 28'd0);
+          forget_registers();
+          check_all_registers(what);
+          ring_read_expect(REG_MIG_POINTER, 32'h0, what);
+
+          // no copy command from here on
+          wait_fclk(2500);
+          if (u_scoreboard.copy_reads + u_scoreboard.copy_writes != copies) begin
+            fail($sformatf("%s: %0d copy commands after the ring reset while the station holds no migration", what,
+                           u_scoreboard.copy_reads + u_scoreboard.copy_writes - copies));
+          end
+          first_access(6, what);
+        end else if ((state == MIG_COPY || state == MIG_DONE) && region == 6) begin
+          $display("%s: station restored from the unit in state %0d", what, state);
+          finish_migration(MIG_DONE, 3, 30000.0, what);
+          check_all_registers(what);
+          check_migrated_region(6, what);
+        end else begin
+          fail($sformatf("%s: MIG_STATUS shows state %0d region %0d after the restore", what, state, region));
+        end
+      end
+    endtask
+
     // workload run
     bit streaming = 1'b0;
     int read_cursor = 0;
@@ -3117,6 +3169,7 @@ module julgoldite_ilc_tb;
       "migrate_restart": bench.test_migrate_restart();
       "restore_fabric_twice": bench.test_restore_fabric_twice();
       "open_fabric_twice": bench.test_open_fabric_twice();
+      "restore_ring_late": bench.test_restore_ring_late();
       "workload": bench.test_workload();
       "latency": bench.test_latency();
       "ring": bench.test_ring();
