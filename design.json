@@ -92,7 +92,7 @@
       "+test=migrate_fault,migrate_restart",
       "+test=reset_fabric,restore_fabric_twice,open_fabric_twice",
       "+test=reset_memory",
-      "+test=reset_ring",
+      "+test=reset_ring,restore_ring_twice",
       "+test=reset_min,restore_ring_late",
       "+test=workload",
       "+test=latency",

@@ -2615,6 +2615,95 @@ module julgoldite_ilc_tb;
       end
     endtask
 
+    // restore_ring_twice run
+    task check_ring_restore(input logic [31:0] status, input logic [31:0] pointer, input string what);
+      repeat (4) @(posedge rclk);
+      wait_status_clear(3000.0, what);
+      check_all_registers(what);
+      ring_read_expect(REG_MIG_STATUS, status & 32'h000000FF, what);
+      ring_read_expect(REG_MIG_POINTER, pointer, what);
+      ring_read_expect(REG_MIG_REGION, 32'h0, what);
+      ring_read_expect(REG_MIG_LAYOUT, 32'h0, what);
+      ring_read_expect(REG_MIG_CHANNEL_BASE, 32'h0, what);
+    endtask
+
+    task test_restore_ring_twice();
+      logic [31:0] status;
+      logic [31:0] pointer;
+      bit migrating;
+      int migration_gaps [0:6];
+      run_limit = $realtime + 100000.0;
+      migration_gaps = '{252, 260, 268, 276, 280, 284, 348};
+      channels_pressure(100, 100, 0, 64);
+      masters_pressure(100, 100, 100);
+      add_region(0, 28'h0770000, 2, 0, 4'b1111);
+      add_region(1, 28'h0770010, 4, 1, 4'b0011);
+      add_region(2, 28'h0770020, 1, 3, 4'b0100);
+      add_region(3, 28'h0770030, 3, 0, 4'b1100);
+
+      // four regions, no traffic
+      ring_read_value(REG_MIG_STATUS, status);
+      ring_read_value(REG_MIG_POINTER, pointer);
+      for (int gap = 60; gap <= 360; gap += 10) begin
+        string what;
+        what = $sformatf("restore_ring_twice, second reset %0d ns after the first", gap);
+        reset_pulse(1'b0, 1'b0, 1'b1, RESET_MINIMUM);
+        #(real'(gap));
+        reset_pulse(1'b0, 1'b0, 1'b1, RESET_MINIMUM);
+        check_ring_restore(status, pointer, what);
+      end
+      first_access(0, "restore_ring_twice, region 0 after the restores");
+
+      // migration in COPY, several reset pairs per migration
+      migrating = 1'b0;
+      foreach (migration_gaps[i]) begin
+        string what;
+        int gap;
+        int state;
+        int region;
+        int reason;
+        int pointer_before;
+        int pointer_after;
+        gap = migration_gaps[i];
+        what = $sformatf("restore_ring_twice, migration, second reset %0d ns after the first", gap);
+        if (!migrating) begin
+          logic [3:0] mask;
+          mask = other_pair(1);
+          start_migration(1, 1, mask, allocate_channel_pages(4, mask), 0, what);
+          wait_pointer(1, 20000.0, what);
+          migrating = 1'b1;
+        end
+        read_pointer(pointer_before);
+        reset_pulse(1'b0, 1'b0, 1'b1, RESET_MINIMUM);
+        #(real'(gap));
+        reset_pulse(1'b0, 1'b0, 1'b1, RESET_MINIMUM);
+        repeat (4) @(posedge rclk);
+        wait_status_clear(3000.0, what);
+        read_migration(state, region, reason);
+        read_pointer(pointer_after);
+        if (!(state == MIG_COPY || state == MIG_DONE) || region != 1 || reason != 0 || pointer_after < pointer_before) begin
+          fail($sformatf("%s: after the restore MIG_STATUS shows state %0d region %0d reason %0d and MIG_POINTER %0d, %0d before",
+                         what, state, region, reason, pointer_after, pointer_before));
+        end
+        for (int r = 0; r < 8; r++) begin
+          for (int index = 0; index < 4; index++) begin
+            if (r != 1 || index < 2 || state == MIG_COPY) begin
+              ring_read_expect(region_register(r, index), shadow[region_register(r, index) >> 2], what);
+            end
+          end
+        end
+        if (state != MIG_COPY) begin
+          finish_migration(MIG_DONE, 4, 30000.0, what);
+          check_migrated_region(1, what);
+          migrating = 1'b0;
+        end
+      end
+      if (migrating) begin
+        finish_migration(MIG_DONE, 4, 30000.0, "restore_ring_twice, last migration");
+        check_migrated_region(1, "restore_ring_twice, last migration");
+      end
+    endtask
+
     // workload run
     bit streaming = 1'b0;
     int read_cursor = 0;
@@ -3170,6 +3259,7 @@ module julgoldite_ilc_tb;
       "restore_fabric_twice": bench.test_restore_fabric_twice();
       "open_fabric_twice": bench.test_open_fabric_twice();
       "restore_ring_late": bench.test_restore_ring_late();
+      "restore_ring_twice": bench.test_restore_ring_twice();
       "workload": bench.test_workload();
       "latency": bench.test_latency();
       "ring": bench.test_ring();
