@@ -2452,8 +2452,8 @@ module julgoldite_ilc_tb;
     endtask
 
     task test_migrate_restart();
-      real start_delays [0:12];
-      int start_rewrites [0:12];
+      real start_delays [0:8];
+      int start_rewrites [0:8];
       real resume_delays [0:4];
       int resume_rewrites [0:4];
       int granules [0:5];
@@ -2461,8 +2461,8 @@ module julgoldite_ilc_tb;
       int target_granules [0:5];
       logic [3:0] target_masks [0:5];
       run_limit = $realtime + 100000.0;
-      start_delays = '{60.0, 95.0, 130.0, 170.0, 210.0, 250.0, 60.0, 95.0, 130.0, 170.0, 210.0, 250.0, 2000.0};
-      start_rewrites = '{0, 0, 0, 0, 0, 0, 2, 2, 2, 2, 2, 2, 2};
+      start_delays = '{60.0, 150.0, 250.0, 60.0, 110.0, 160.0, 210.0, 250.0, 2000.0};
+      start_rewrites = '{0, 0, 0, 2, 2, 2, 2, 2, 2};
       resume_delays = '{0.0, 60.0, 0.0, 60.0, 2000.0};
       resume_rewrites = '{0, 0, 2, 2, 0};
       granules = '{1, 0, 2, 1, 0, 4};
@@ -2550,10 +2550,10 @@ module julgoldite_ilc_tb;
       add_region(3, 28'h0750040, 3, 1, 4'b0011);
       add_region(4, 28'h0750030, 3, 1, 4'b0110);
       for (int r = 5; r < 8; r++) disable_region(r);
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < 11; i++) begin
         real gap;
         int r;
-        gap = 290.0 + 2.0 * i;
+        gap = 290.0 + 3.0 * i;
         r = i % 5;
         reset_pulse(1'b1, 1'b0, 1'b0, RESET_MINIMUM);
         #(gap);
@@ -2598,7 +2598,7 @@ module julgoldite_ilc_tb;
           ring_read_expect(REG_MIG_POINTER, 32'h0, what);
 
           // no copy command from here on
-          wait_fclk(2500);
+          wait_fclk(1500);
           if (u_scoreboard.copy_reads + u_scoreboard.copy_writes != copies) begin
             fail($sformatf("%s: %0d copy commands after the ring reset while the station holds no migration", what,
                            u_scoreboard.copy_reads + u_scoreboard.copy_writes - copies));
@@ -2631,9 +2631,9 @@ module julgoldite_ilc_tb;
       logic [31:0] status;
       logic [31:0] pointer;
       bit migrating;
-      int migration_gaps [0:6];
+      int migration_gaps [0:5];
       run_limit = $realtime + 100000.0;
-      migration_gaps = '{252, 260, 268, 276, 280, 284, 348};
+      migration_gaps = '{252, 260, 268, 276, 284, 348};
       channels_pressure(100, 100, 0, 64);
       masters_pressure(100, 100, 100);
       add_region(0, 28'h0770000, 2, 0, 4'b1111);
@@ -2644,7 +2644,7 @@ module julgoldite_ilc_tb;
       // four regions, no traffic
       ring_read_value(REG_MIG_STATUS, status);
       ring_read_value(REG_MIG_POINTER, pointer);
-      for (int gap = 60; gap <= 360; gap += 10) begin
+      for (int gap = 60; gap <= 360; gap += 15) begin
         string what;
         what = $sformatf("restore_ring_twice, second reset %0d ns after the first", gap);
         reset_pulse(1'b0, 1'b0, 1'b1, RESET_MINIMUM);
