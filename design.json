@@ -89,11 +89,11 @@
       "+test=errors",
       "+test=collide,forward_read",
       "+test=migrate,migrate_traffic",
-      "+test=migrate_fault,migrate_pressure",
-      "+test=reset_fabric",
+      "+test=migrate_fault,migrate_pressure,migrate_restart",
+      "+test=reset_fabric,restore_fabric_twice,open_fabric_twice",
       "+test=reset_memory",
-      "+test=reset_ring",
-      "+test=reset_min",
+      "+test=reset_ring,restore_ring_twice",
+      "+test=reset_min,restore_ring_late",
       "+test=workload",
       "+test=latency",
       "+test=ring,capture"

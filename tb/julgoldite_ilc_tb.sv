@@ -2785,6 +2785,288 @@ module julgoldite_ilc_tb;
       check_channel_image("reset_min");
     endtask
 
+    // migrate_restart run
+    task set_migration_target(input int r, input int granule, input logic [3:0] mask, input logic [21:0] channel_base);
+      ring_write_expect(REG_MIG_REGION, 32'(r), ANSWER_OK, "MIG_REGION");
+      ring_write_expect(REG_MIG_LAYOUT, 32'(granule) | (32'(mask) << 8), ANSWER_OK, "MIG_LAYOUT");
+      ring_write_expect(REG_MIG_CHANNEL_BASE, 32'(channel_base), ANSWER_OK, "MIG_CHANNEL_BASE");
+      migration_region = r;
+      migration_granule = granule;
+      migration_mask = mask;
+      migration_channel_base = channel_base;
+    endtask
+
+    task check_migrated_region(input int r, input string what);
+      sweep_region(r);
+      wait_quiet(10000, what);
+      check_region_image(r, what);
+    endtask
+
+    function logic [3:0] other_pair(input int r);
+      return region_mask[r] == 4'b0011 ? 4'b1100 : 4'b0011;
+    endfunction
+
+    // Rewrites of disabled regions put descriptor messages ahead of the station's own start message, so a copy
+    // begun on the restore has moved past chunk 0 when that message reaches the unit.
+    task rewrite_disabled_regions(input int count);
+      for (int r = 7; r > 7 - count; r--) begin
+        ring_write_expect(region_register(r, 2), 32'h0, ANSWER_OK, "rewrite of a disabled region");
+      end
+    endtask
+
+    task test_migrate_restart();
+      real start_delays [0:8];
+      int start_rewrites [0:8];
+      real resume_delays [0:4];
+      int resume_rewrites [0:4];
+      int granules [0:5];
+      logic [3:0] masks [0:5];
+      int target_granules [0:5];
+      logic [3:0] target_masks [0:5];
+      run_limit = $realtime + 100000.0;
+      start_delays = '{60.0, 150.0, 250.0, 60.0, 110.0, 160.0, 210.0, 250.0, 2000.0};
+      start_rewrites = '{0, 0, 0, 2, 2, 2, 2, 2, 2};
+      resume_delays = '{0.0, 60.0, 0.0, 60.0, 2000.0};
+      resume_rewrites = '{0, 0, 2, 2, 0};
+      granules = '{1, 0, 2, 1, 0, 4};
+      masks = '{4'b0011, 4'b0001, 4'b0101, 4'b1100, 4'b0010, 4'b0011};
+      target_granules = '{1, 0, 0, 1, 3, 1};
+      target_masks = '{4'b1100, 4'b0100, 4'b1010, 4'b0011, 4'b1000, 4'b0100};
+      channels_pressure(100, 100, 0, 64);
+      masters_pressure(100, 100, 100);
+      for (int r = 5; r < 8; r++) disable_region(r);
+
+      // start written while the unit is restored
+      foreach (start_delays[trial]) begin
+        string what;
+        int i;
+        i = trial % 6;
+        what = $sformatf("migrate_restart, start %0.0f ns after a fabric reset, %0d rewrites", start_delays[trial],
+                         start_rewrites[trial]);
+        add_region(4, 28'h0740000, 1, granules[i], masks[i]);
+        set_migration_target(4, target_granules[i], target_masks[i], allocate_channel_pages(1, target_masks[i]));
+        reset_pulse(1'b1, 1'b0, 1'b0, RESET_MINIMUM);
+        #(start_delays[trial]);
+        rewrite_disabled_regions(start_rewrites[trial]);
+        u_scoreboard.begin_migration(4, layout_word(migration_granule, migration_mask, migration_channel_base));
+        ring_write_expect(REG_MIG_COMMAND, 32'h1, ANSWER_OK, what);
+        wait_ports_ready(3000.0, what);
+        finish_migration(MIG_DONE, 1, 20000.0, what);
+        check_migrated_region(4, what);
+      end
+
+      // resume from FAILED right after a fabric reset
+      foreach (resume_delays[trial]) begin
+        string what;
+        what = $sformatf("migrate_restart, resume %0.0f ns after a fabric reset, %0d rewrites", resume_delays[trial],
+                         resume_rewrites[trial]);
+        add_region(5, 28'h0740010 + 28'(16 * trial), 2, granules[trial], masks[trial]);
+        arm_copy_error(5, 1, 3 + trial, 2);
+        start_migration(5, target_granules[trial], target_masks[trial], allocate_channel_pages(2, target_masks[trial]), 0,
+                        what);
+        finish_migration(MIG_FAILED, 1, 20000.0, what);
+        clear_error_lines();
+        reset_pulse(1'b1, 1'b0, 1'b0, RESET_MINIMUM);
+        #(resume_delays[trial]);
+        ring_write_expect(REG_MIG_REGION, 32'h5, ANSWER_OK, "MIG_REGION");
+        rewrite_disabled_regions(resume_rewrites[trial]);
+        u_scoreboard.begin_migration(5, layout_word(migration_granule, migration_mask, migration_channel_base));
+        ring_write_expect(REG_MIG_COMMAND, 32'h1, ANSWER_OK, what);
+        wait_ports_ready(3000.0, what);
+        finish_migration(MIG_DONE, 2, 20000.0, what);
+        check_migrated_region(5, what);
+      end
+    endtask
+
+    // restore_fabric_twice run
+    task test_restore_fabric_twice();
+      real gaps [0:5];
+      run_limit = $realtime + 100000.0;
+      gaps = '{270.0, 280.0, 290.0, 298.0, 305.0, 600.0};
+      channels_pressure(100, 100, 0, 64);
+      masters_pressure(100, 100, 100);
+      foreach (gaps[i]) begin
+        string what;
+        what = $sformatf("restore_fabric_twice, second reset %0.0f ns after the first", gaps[i]);
+        configure_region(3, 28'h0123400, 3, 1, 4'b0011, allocate_channel_pages(3, 4'b0011));
+        start_migration(3, 1, 4'b1100, i == 0 ? 22'h002000 : allocate_channel_pages(3, 4'b1100), 0, what);
+        wait_pointer(1, 20000.0, what);
+        reset_pulse(1'b1, 1'b0, 1'b0, RESET_MINIMUM);
+        #(gaps[i]);
+        reset_pulse(1'b1, 1'b0, 1'b0, RESET_MINIMUM);
+        wait_ports_ready(3000.0, what);
+        finish_migration(MIG_DONE, 3, 30000.0, what);
+        ring_read_expect(region_register(3, 0), 32'h0123400, what);
+        ring_read_expect(region_register(3, 1), 32'h0123402, what);
+        check_migrated_region(3, what);
+      end
+    endtask
+
+    // open_fabric_twice run
+    task test_open_fabric_twice();
+      run_limit = $realtime + 60000.0;
+      channels_pressure(100, 100, 0, 64);
+      masters_pressure(100, 100, 100);
+      add_region(0, 28'h0750000, 2, 0, 4'b1111);
+      add_region(1, 28'h0750010, 2, 2, 4'b0101);
+      add_region(2, 28'h0750020, 1, 4, 4'b1000);
+      add_region(3, 28'h0750040, 3, 1, 4'b0011);
+      add_region(4, 28'h0750030, 3, 1, 4'b0110);
+      for (int r = 5; r < 8; r++) disable_region(r);
+      for (int i = 0; i < 11; i++) begin
+        real gap;
+        int r;
+        gap = 290.0 + 3.0 * i;
+        r = i % 5;
+        reset_pulse(1'b1, 1'b0, 1'b0, RESET_MINIMUM);
+        #(gap);
+        reset_pulse(1'b1, 1'b0, 1'b0, RESET_MINIMUM);
+        first_access(r, $sformatf("open_fabric_twice, region %0d, second reset %0.0f ns after the first", r, gap));
+      end
+      check_channel_image("open_fabric_twice");
+    endtask
+
+    // restore_ring_late run
+    task test_restore_ring_late();
+      real gaps [0:7];
+      run_limit = $realtime + 80000.0;
+      gaps = '{150.0, 295.0, 297.0, 299.0, 301.0, 303.0, 305.0, 600.0};
+      channels_pressure(100, 100, 0, 64);
+      masters_pressure(100, 100, 100);
+      foreach (gaps[i]) begin
+        string what;
+        longint unsigned copies;
+        int state;
+        int region;
+        int reason;
+        what = $sformatf("restore_ring_late, ring reset %0.0f ns after a fabric reset", gaps[i]);
+        add_region(6, 28'h0760000 + 28'(16 * i), 3, 0, 4'b0011);
+        start_migration(6, 0, 4'b1100, allocate_channel_pages(3, 4'b1100), 0, what);
+        wait_pointer(1, 20000.0, what);
+        reset_pulse(1'b1, 1'b0, 1'b0, RESET_MINIMUM);
+        #(gaps[i]);
+        reset_pulse(1'b0, 1'b0, 1'b1, RESET_MINIMUM);
+        copies = u_scoreboard.copy_reads + u_scoreboard.copy_writes;
+        wait_ports_ready(3000.0, what);
+        repeat (4) @(posedge rclk);
+        wait_status_clear(3000.0, what);
+        read_migration(state, region, reason);
+
+        // Either both sides went to the defaults, or the unit was restored first and dumped its state.
+        if (state == MIG_IDLE) begin
+          $display("%s: station and unit at the defaults", what);
+          u_scoreboard.end_migration(6, 1'b0, 28'd0);
+          forget_registers();
+          check_all_registers(what);
+          ring_read_expect(REG_MIG_POINTER, 32'h0, what);
+
+          // no copy command from here on
+          wait_fclk(1500);
+          if (u_scoreboard.copy_reads + u_scoreboard.copy_writes != copies) begin
+            fail($sformatf("%s: %0d copy commands after the ring reset while the station holds no migration", what,
+                           u_scoreboard.copy_reads + u_scoreboard.copy_writes - copies));
+          end
+          first_access(6, what);
+        end else if ((state == MIG_COPY || state == MIG_DONE) && region == 6) begin
+          $display("%s: station restored from the unit in state %0d", what, state);
+          finish_migration(MIG_DONE, 3, 30000.0, what);
+          check_all_registers(what);
+          check_migrated_region(6, what);
+        end else begin
+          fail($sformatf("%s: MIG_STATUS shows state %0d region %0d after the restore", what, state, region));
+        end
+      end
+    endtask
+
+    // restore_ring_twice run
+    task check_ring_restore(input logic [31:0] status, input logic [31:0] pointer, input string what);
+      repeat (4) @(posedge rclk);
+      wait_status_clear(3000.0, what);
+      check_all_registers(what);
+      ring_read_expect(REG_MIG_STATUS, status & 32'h000000FF, what);
+      ring_read_expect(REG_MIG_POINTER, pointer, what);
+      ring_read_expect(REG_MIG_REGION, 32'h0, what);
+      ring_read_expect(REG_MIG_LAYOUT, 32'h0, what);
+      ring_read_expect(REG_MIG_CHANNEL_BASE, 32'h0, what);
+    endtask
+
+    task test_restore_ring_twice();
+      logic [31:0] status;
+      logic [31:0] pointer;
+      bit migrating;
+      int migration_gaps [0:5];
+      run_limit = $realtime + 100000.0;
+      migration_gaps = '{252, 260, 268, 276, 284, 348};
+      channels_pressure(100, 100, 0, 64);
+      masters_pressure(100, 100, 100);
+      add_region(0, 28'h0770000, 2, 0, 4'b1111);
+      add_region(1, 28'h0770010, 4, 1, 4'b0011);
+      add_region(2, 28'h0770020, 1, 3, 4'b0100);
+      add_region(3, 28'h0770030, 3, 0, 4'b1100);
+
+      // four regions, no traffic
+      ring_read_value(REG_MIG_STATUS, status);
+      ring_read_value(REG_MIG_POINTER, pointer);
+      for (int gap = 60; gap <= 360; gap += 15) begin
+        string what;
+        what = $sformatf("restore_ring_twice, second reset %0d ns after the first", gap);
+        reset_pulse(1'b0, 1'b0, 1'b1, RESET_MINIMUM);
+        #(real'(gap));
+        reset_pulse(1'b0, 1'b0, 1'b1, RESET_MINIMUM);
+        check_ring_restore(status, pointer, what);
+      end
+      first_access(0, "restore_ring_twice, region 0 after the restores");
+
+      // migration in COPY, several reset pairs per migration
+      migrating = 1'b0;
+      foreach (migration_gaps[i]) begin
+        string what;
+        int gap;
+        int state;
+        int region;
+        int reason;
+        int pointer_before;
+        int pointer_after;
+        gap = migration_gaps[i];
+        what = $sformatf("restore_ring_twice, migration, second reset %0d ns after the first", gap);
+        if (!migrating) begin
+          logic [3:0] mask;
+          mask = other_pair(1);
+          start_migration(1, 1, mask, allocate_channel_pages(4, mask), 0, what);
+          wait_pointer(1, 20000.0, what);
+          migrating = 1'b1;
+        end
+        read_pointer(pointer_before);
+        reset_pulse(1'b0, 1'b0, 1'b1, RESET_MINIMUM);
+        #(real'(gap));
+        reset_pulse(1'b0, 1'b0, 1'b1, RESET_MINIMUM);
+        repeat (4) @(posedge rclk);
+        wait_status_clear(3000.0, what);
+        read_migration(state, region, reason);
+        read_pointer(pointer_after);
+        if (!(state == MIG_COPY || state == MIG_DONE) || region != 1 || reason != 0 || pointer_after < pointer_before) begin
+          fail($sformatf("%s: after the restore MIG_STATUS shows state %0d region %0d reason %0d and MIG_POINTER %0d, %0d before",
+                         what, state, region, reason, pointer_after, pointer_before));
+        end
+        for (int r = 0; r < 8; r++) begin
+          for (int index = 0; index < 4; index++) begin
+            if (r != 1 || index < 2 || state == MIG_COPY) begin
+              ring_read_expect(region_register(r, index), shadow[region_register(r, index) >> 2], what);
+            end
+          end
+        end
+        if (state != MIG_COPY) begin
+          finish_migration(MIG_DONE, 4, 30000.0, what);
+          check_migrated_region(1, what);
+          migrating = 1'b0;
+        end
+      end
+      if (migrating) begin
+        finish_migration(MIG_DONE, 4, 30000.0, "restore_ring_twice, last migration");
+        check_migrated_region(1, "restore_ring_twice, last migration");
+      end
+    endtask
+
     // workload run
     bit streaming = 1'b0;
     int read_cursor = 0;
@@ -3339,6 +3621,11 @@ module julgoldite_ilc_tb;
       "reset_memory": bench.test_reset_memory();
       "reset_ring": bench.test_reset_ring();
       "reset_min": bench.test_reset_min();
+      "migrate_restart": bench.test_migrate_restart();
+      "restore_fabric_twice": bench.test_restore_fabric_twice();
+      "open_fabric_twice": bench.test_open_fabric_twice();
+      "restore_ring_late": bench.test_restore_ring_late();
+      "restore_ring_twice": bench.test_restore_ring_twice();
       "workload": bench.test_workload();
       "latency": bench.test_latency();
       "ring": bench.test_ring();
