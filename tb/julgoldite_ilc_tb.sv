@@ -3050,9 +3050,25 @@ module julgoldite_ilc_tb;
         end
         for (int r = 0; r < 8; r++) begin
           for (int index = 0; index < 4; index++) begin
-            if (r != 1 || index < 2 || state == MIG_COPY) begin
+            if (r != 1 || index < 2) begin
               ring_read_expect(region_register(r, index), shadow[region_register(r, index) >> 2], what);
             end
+          end
+        end
+
+        // The last page may end between the status read and the layout reads, so the old layout is expected
+        // only while the status still reads COPY after them.
+        if (state == MIG_COPY) begin
+          logic [31:0] layout;
+          logic [31:0] channel_base;
+          ring_read_value(region_register(1, 2), layout);
+          ring_read_value(region_register(1, 3), channel_base);
+          read_migration(state, region, reason);
+          if (state == MIG_COPY && (layout != shadow[region_register(1, 2) >> 2]
+                                    || channel_base != shadow[region_register(1, 3) >> 2])) begin
+            fail($sformatf("%s: region 1 reads layout %08h and channel base %08h in COPY, expected %08h and %08h", what,
+                           layout, channel_base, shadow[region_register(1, 2) >> 2],
+                           shadow[region_register(1, 3) >> 2]));
           end
         end
         if (state != MIG_COPY) begin
