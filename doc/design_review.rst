@@ -298,7 +298,8 @@ These cases came up while the specification was written, and the specification s
      - high
      - A resume passes through DRAIN like a new start, with store-and-forward from the resume on, and then copies
        from the recorded pointer.
-     - Not covered yet. The models leave out copy read errors, and no run resumes a FAILED migration.
+     - Not covered by a directed case. The models leave out copy read errors. ``migrate_restart`` resumes FAILED
+       migrations after a fabric reset, but with no cut-through write against the resumed copy.
    * - O3
      - A start for a region whose limit lies below its base, or which holds 2\ :sup:`20` pages or more, is not
        refused, and the 20-bit pointer cannot walk it.
@@ -312,3 +313,64 @@ These cases came up while the specification was written, and the specification s
      - A station that is still waiting for the dump answers a restore request with the defaults, so the case
        ends as both resets together, with all regions disabled and no migration.
      - Not covered by a directed case.
+
+Points found in the RTL
+=======================
+
+These faults were found in the RTL and constraints of the first layouts, each with a legal input. Each testbench
+case below failed on that RTL and passes on the present one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A migration start written just after a fabric reset reaches the station during its restore. The restore
+       carries the start and the station then sends it again, so the unit restarts its copy and takes the data
+       of the abandoned run's owed read as chunk 0.
+     - high
+     - The restore's migration message consumes the pending start. The copy engine drops the beats of a read owed
+       by an abandoned run.
+     - ``migrate_restart``
+   * - D2
+     - Port 0 writes A cut-through and holds W until its read of B returns. Port 1's read of A is presented on
+       the channel before port 0's read of B, and the controller holds it behind the write.
+     - high
+     - The crossbar's read rule: no read of the other port that touches the incomplete write's 256-byte blocks.
+     - ``forward_read``
+   * - D3
+     - More than 128 write beats of other traffic pass on a channel before the page ends, or copy writes on two
+       channels complete in one cycle. The page never ends and its held requests stop their queues.
+     - high
+     - Each channel's target is cleared once reached, and every completed copy write is counted.
+     - ``migrate_traffic``, ``migrate_pressure``
+   * - D4
+     - A second fabric reset late in the unit's restore. The unit takes the rest of the earlier restore with
+       its descriptors at 0, copies from address 0, and opens the ports with regions missing.
+     - high
+     - The unit drops station messages until its own restore request is delivered, and copies only once
+       restored.
+     - ``restore_fabric_twice``, ``open_fabric_twice``
+   * - D5
+     - A ring reset near the end of the unit's restore. The station returns to the defaults while the unit copies
+       on under cleared descriptors.
+     - high
+     - As D4.
+     - ``restore_ring_late``
+   * - D6
+     - A second ring reset during the station's restore. The first dump message carries a stale item, so region
+       0, or the whole dump, is lost.
+     - high
+     - No launch in the cycle in which an item index is set back, on both sides.
+     - ``restore_ring_twice``
+   * - D7
+     - In capture no mode timed the fall of ``scan_en`` to the scan flops and clock gates before the first
+       pulse.
+     - medium
+     - The capture constraints bound every path from ``scan_en`` to two ``fclk`` periods.
+     - Sign-off timing in capture

@@ -512,8 +512,11 @@ Resets during a migration
 
 A memory reset during COPY makes the copy start page P again from its first chunk once the reset has ended. This
 is not a failure. A fabric reset during a migration restores the descriptors, state, target and pointer from the
-station, and the copy starts page P again. This is safe because requests to page P were held throughout. A ring
-reset during a migration leaves the migration running, and the station is restored from the region unit.
+station, and the copy starts page P again. This is safe because requests to page P were held throughout. No copy
+command reaches a channel until the region unit has been restored in full. A start or resume written while the
+station restores the region unit takes effect through the restore. The region unit drains at once and begins the
+copy when the restore ends, and ``STATUS.sync_busy`` reads 1 until then. A ring reset during a migration leaves
+the migration running, and the station is restored from the region unit.
 
 Resets
 ======
@@ -595,8 +598,10 @@ Resets together
 A region unit that was itself reset asks the station to restore it, and a station that was itself reset restores the
 defaults. A fabric reset and a ring reset together therefore leave all regions disabled and no migration. A fabric
 reset that starts while the station is still restoring after a ring reset has the same result, since the station
-then answers the region unit with the defaults. For a second reset near the end of the other side's restore,
-either outcome may come, the defaults or the restored state, and the station and the region unit always agree. A
+then answers the region unit with the defaults. A second reset of either side during a restore starts that
+restore again from its first item, so the region unit and the station are each restored in full or both hold the
+defaults. For a second reset near the end of the other side's restore, either outcome may come, the defaults or
+the restored state, and the station and the region unit always agree. A
 memory reset together with either other reset has the effects of each reset alone.
 
 After any reset ends, a port accepts a transfer in the first cycle that the rules above allow.

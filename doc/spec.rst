@@ -469,6 +469,25 @@ defaults. A side that is reset in the middle of a handshake drops its levels to 
 twice, and the receiver treats descriptor and restore messages as idempotent and ignores a PAGE_RECORDED that it is
 not waiting for.
 
+A few rules keep a restore whole when resets and starts meet it:
+
+* A region unit leaving reset acknowledges and drops every station message until its own restore request has been
+  delivered, because the station may still be sending a restore begun for an earlier reset. It may drain during
+  its restore, but it starts or ends a copy only once the restore has ended.
+* A restore request starts the station's restore from its first item. While a message from the unit waits to be
+  taken, the station launches none, so no message is built from an item index that is being set back.
+* At the end of a ring reset the unit launches nothing in the cycle in which its dump index returns to 0, for the
+  same reason.
+* A start that the station accepted before it sends the restore's migration message is carried by that message,
+  and the station does not send it again after the restore.
+
+The copy engine tracks its owed copy read apart from the run. When a run ends or starts over with a read owed, the
+read's beats are taken and dropped, and the next run's first read waits for them, so a run never takes another
+run's data as its chunk. Each channel's page end is judged as that channel's copy writes leave: the count of
+writes sent is compared with the count at the chunk's push until it is reached, and the target is then cleared,
+because an 8-bit distance kept past that point wraps once 128 writes of other traffic have passed. Copy writes
+that complete on several channels in one cycle are all counted.
+
 Clocks, resets and test
 =======================
 
@@ -989,19 +1008,32 @@ separated by commas.
        all granules and masks, channel back-pressure.
    * - ``+test=errors``
      - ``DECERR``, each ``SLVERR`` case and ``chN_rerr``, with response counts and per-ID order.
-   * - ``+test=collide``
+   * - ``+test=collide,forward_read``
      - Requests that meet on one address or resource, the split writes of opposite order, one bank filled from
-       both ports, starvation, a write whose data wait for a read on the same channel.
-   * - ``+test=migrate``
+       both ports, starvation, a write whose data wait for a read on the same channel. Then a master that forwards
+       a read into an earlier cut-through write while the other port reads the write's address on the same
+       channel, with each port as the writer.
+   * - ``+test=migrate,migrate_traffic``
      - A migration under traffic on both ports, with the data checked over the whole region, each refusal
-       reason, R stalls during the copy, and DONE.
-   * - ``+test=migrate_fault``
-     - Copy read errors (retried and FAILED), and each reset during the copy.
-   * - ``+test=reset_fabric``, ``+test=reset_memory``, ``+test=reset_ring``
-     - Each reset alone in mid-traffic, then an access in the first cycle allowed.
-   * - ``+test=reset_min``
+       reason, R stalls during the copy, and DONE. Then a four-page migration while more than 128 write beats of
+       other traffic pass on one channel between a page's copy writes there and the page's end.
+   * - ``+test=migrate_fault,migrate_pressure,migrate_restart``
+     - Copy read errors (retried and FAILED), and each reset during the copy. Then a migration under random
+       channel back-pressure in which copy writes on two channels complete in one cycle, and starts and resumes
+       written 0 to 250 ns after a fabric reset, with the data checked in the new layout.
+   * - ``+test=reset_fabric,restore_fabric_twice,open_fabric_twice``
+     - The fabric reset alone in mid-traffic, then an access in the first cycle allowed. Then a second fabric
+       reset late in the region unit's restore, during a migration and with five regions enabled and accesses at
+       the first cycles that the ports allow.
+   * - ``+test=reset_memory``
+     - The memory reset alone in mid-traffic, then an access in the first cycle allowed.
+   * - ``+test=reset_ring,restore_ring_twice``
+     - The ring reset alone in mid-traffic, then an access in the first cycle allowed. Then a second ring reset
+       during the station's restore, with and without a migration in COPY, and every register read back.
+   * - ``+test=reset_min,restore_ring_late``
      - Each reset alone and all together at 40 ns, from random start states and swept across the cycles of a
-       transfer between clocks.
+       transfer between clocks. Then a ring reset near the end of the region unit's restore during a migration,
+       with both allowed outcomes checked for agreement between the station and the region unit.
    * - ``+test=workload``
      - The sustained workload, which prints the two throughput figures and gives the activity for power.
    * - ``+test=latency``
@@ -1014,6 +1046,14 @@ separated by commas.
 
 Known limitations
 =================
+
+* The copy engine drops the read data of a run that ended or started over, but not the completions of its copy
+  writes. A run started while copy writes of the run before it are still owed would count them as its own, and a
+  page could end one chunk short. We found no path that starts a run in that state, and no run of the testbench
+  reaches one, but this rests on reading the RTL.
+* A master that forwards read data into a write must not take that read from the write's own bytes, nor, through
+  the other port, from the 256-byte blocks of channel space that the write touches. Such a read waits for the
+  write, as the interface document states.
 
 * A memory reset loses the writes that the channel controllers had accepted and not yet executed, copy writes
   included. The unit copies only the page at the pointer again, so a page recorded just before the reset can hold
