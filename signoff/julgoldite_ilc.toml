@@ -1,6 +1,6 @@
 include = "signoff/julgoldite_ilc.limits.toml"
 design = "design.json"
-patience = 3
+patience = 6
 
 # the flow's build folder; another layout is judged with -D layout=FOLDER
 [vars]
