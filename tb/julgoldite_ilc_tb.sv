@@ -2104,18 +2104,25 @@ module julgoldite_ilc_tb;
     // A master forwards the data of its read of one page into its earlier write to another page of the same
     // channel, and the other port reads the write's bytes in between. The channel model holds that read behind
     // the write, as a controller may, and returns reads in command order.
-    task forward_into_write(input int r, input int writer, input int variant, input string what);
+    task forward_into_write(input int r, input int writer, input int variant, input longint unsigned aside,
+                                     input string what);
       longint unsigned destination;
       longint unsigned source;
       logic [7:0][255:0] prior;
       logic [7:0][255:0] forwarded;
       logic [7:0][31:0] strobes;
       logic [255:0] returned;
+      longint unsigned queued;
+      logic [7:0][255:0] queued_data;
+      logic [7:0][31:0] queued_strobes;
       int write_tag;
+      int queued_tag;
+      int aside_tag;
       int meeting_tag;
       int source_tag;
       real start;
       destination = chunk_address(r, variant % 2 == 0 ? 0 : 3, 5 + variant) + 64'h40;
+      queued = chunk_address(r, variant % 2 == 0 ? 3 : 0, 14);
       source = chunk_address(r, variant % 2 == 0 ? 2 : 1, 9 + variant);
       prior = reference_burst(destination, 0);
       forwarded = reference_burst(source, 0);
@@ -2127,6 +2134,15 @@ module julgoldite_ilc_tb;
       push_write_address(writer, 40, destination, 0, 5, BURST_INCR, 1'b0);
       wait_presented(write_tag, 1000);
       if (!u_scoreboard.transfer_started(write_tag)) $display("%s: write command not presented before its data", what);
+
+      // Other writes move while the data are held. The writer queues a second write behind the first, and the
+      // other port writes another channel, so the write queue heads no longer match the incomplete write.
+      random_payload(0, queued_data, queued_strobes);
+      queued_tag = expect_write_only(writer, 43, queued, 0, 5, BURST_INCR, queued_data, queued_strobes);
+      push_write_address(writer, 43, queued, 0, 5, BURST_INCR, 1'b0);
+      aside_tag = write_random(1 - writer, 44, aside, 0);
+      wait_write(aside_tag, 1000, {what, ", write on another channel"});
+      wait_fclk(20);
 
       // read of the write's bytes from the other port
       u_scoreboard.mark_unknown(destination >> 5, 1);
@@ -2146,7 +2162,9 @@ module julgoldite_ilc_tb;
 
       // The data go in after a hang as well, so that the run can go on.
       push_write_data(writer, 0, forwarded, strobes);
+      push_write_data(writer, 0, queued_data, queued_strobes);
       wait_write(write_tag, 3000, {what, ", forwarding write"});
+      wait_write(queued_tag, 3000, {what, ", queued write"});
       wait_read(meeting_tag, 3000, {what, ", read of the write's bytes"});
       wait_read(source_tag, 3000, {what, ", forwarded read"});
       if (u_scoreboard.read_returned.exists(meeting_tag)) begin
@@ -2166,16 +2184,19 @@ module julgoldite_ilc_tb;
       channels_pressure(100, 100, 0, 64);
       masters_pressure(100, 100, 100);
       first_channel = random_below(4);
+      add_region(5, 28'h0A00100, 2, 0, 4'b1111);
       for (int variant = 0; variant < 4; variant++) begin
         int channel;
         int writer;
         channel = (first_channel + variant) % 4;
         writer = variant % 2;
         add_region(4, 28'h0A00000 + 28'(16 * variant), 4, variant % 3, 4'b0001 << channel);
-        forward_into_write(4, writer, variant, $sformatf("forward_read, port %0d forwarding on ch%0d", writer, channel));
+        forward_into_write(4, writer, variant, address_on_channels(5, ~(4'b0001 << channel), 2 * variant),
+                           $sformatf("forward_read, port %0d forwarding on ch%0d", writer, channel));
         check_channel_image($sformatf("forward_read, variant %0d", variant));
       end
       disable_region(4);
+      disable_region(5);
     endtask
 
     // migrate_traffic and migrate_pressure runs
