@@ -52,6 +52,10 @@ module ilc_tb_channel_model #(
   int read_gap_percent = 0;
   bit stall = 1'b0;
 
+  // write beats taken since the memory reset, and a count at which wready is held low (0 for none)
+  longint unsigned write_beats_taken = 0;
+  longint unsigned write_hold_at = 0;
+
   // DRAM image and error lines
   logic [127:0] memory [longint unsigned];
   int error_lines [longint unsigned];
@@ -185,6 +189,7 @@ module ilc_tb_channel_model #(
       read_queue.delete();
       write_queue.delete();
       write_beats.delete();
+      write_beats_taken = 0;
       read_beat = 0;
       cmd_ready <= 1'b0;
       wready <= 1'b0;
@@ -227,6 +232,7 @@ module ilc_tb_channel_model #(
         incoming.data = wdata;
         incoming.mask = wmask;
         write_beats.push_back(incoming);
+        write_beats_taken++;
       end
       commit_writes();
 
@@ -250,7 +256,7 @@ module ilc_tb_channel_model #(
 
       cmd_ready <= !stall && (read_queue.size() + write_queue.size() + 1 < queue_limit)
                    && (command_ready_percent >= 100 || random_percent() < command_ready_percent);
-      wready <= !stall && (write_beats.size() < 32)
+      wready <= !stall && (write_beats.size() < 32) && (write_hold_at == 0 || write_beats_taken < write_hold_at)
                 && (write_ready_percent >= 100 || random_percent() < write_ready_percent);
     end
   end

@@ -1848,6 +1848,72 @@ module julgoldite_ilc_tb;
       check_region_image(2, "migrate, region 2 in its new layout");
 
       migrate_write_in_flight();
+      migrate_held_page();
+    endtask
+
+    // The last copy beats of a page are held at channel 1's port while the pointer is read. The page must not be
+    // recorded until they are taken. Channel 1 has taken 192 beats modulo 256 before the copy, and a page is 256
+    // beats on one channel, so the page ends with the channel's push count in the upper half of its 8-bit range.
+    task migrate_held_page();
+      longint unsigned hold_at;
+      longint unsigned offset;
+      int pad;
+      int len;
+      int state;
+      int region;
+      int reason;
+      int pointer;
+      real start;
+
+      masters_pressure(100, 100, 100);
+      add_region(4, 28'h0500040, 1, 0, 4'b0001);
+      add_region(5, 28'h0500050, 1, 0, 4'b0010);
+      fill_region(4);
+      wait_quiet(10000, "migrate, held page fill");
+
+      // channel 1 count to 192 modulo 256
+      pad = int'((64'd192 - u_channel1.write_beats_taken) % 64'd256) / 2;
+      offset = 0;
+      while (pad > 0) begin
+        len = pad >= 8 ? 7 : pad - 1;
+        void'(write_random(0, 24, (longint'(region_base[5]) << 12) + offset, len));
+        offset += 64'(32 * (len + 1));
+        pad -= len + 1;
+      end
+      wait_quiet(10000, "migrate, held page pad");
+      if (u_channel1.write_beats_taken % 256 < 128) begin
+        fail($sformatf("migrate, held page: channel 1 has taken %0d write beats, expected 128 to 255 modulo 256",
+                       u_channel1.write_beats_taken));
+      end
+
+      // hold the last four copy beats
+      hold_at = u_channel1.write_beats_taken + 252;
+      u_channel1.write_hold_at = hold_at;
+      start_migration(4, 0, 4'b0010, allocate_channel_pages(1, 4'b0010), 0, "migrate, held page");
+      start = $realtime;
+      while (u_channel1.write_beats_taken < hold_at && $realtime - start < 10000.0) @(posedge fclk);
+      if (u_channel1.write_beats_taken < hold_at) begin
+        fail($sformatf("migrate, held page: channel 1 took %0d of the copy beats", u_channel1.write_beats_taken + 252 - hold_at));
+      end
+      start = $realtime;
+      while ($realtime - start < 1500.0) begin
+        read_pointer(pointer);
+        read_migration(state, region, reason);
+        if (pointer != 0 || state == MIG_DONE) begin
+          fail($sformatf("migrate, held page: MIG_POINTER %0d and state %0d while copy beats of page 0 wait at channel 1",
+                         pointer, state));
+          break;
+        end
+      end
+
+      // release
+      u_channel1.write_hold_at = 0;
+      finish_migration(MIG_DONE, 1, 10000.0, "migrate, held page");
+      sweep_region(4);
+      wait_quiet(10000, "migrate, held page sweep");
+      check_region_image(4, "migrate, held page");
+      disable_region(4);
+      disable_region(5);
     endtask
 
     // An old-layout write to page 1 cannot get its data onto channel 0, so the copy reads of page 1 must wait for
