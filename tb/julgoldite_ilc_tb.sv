@@ -1848,6 +1848,72 @@ module julgoldite_ilc_tb;
       check_region_image(2, "migrate, region 2 in its new layout");
 
       migrate_write_in_flight();
+      migrate_held_page();
+    endtask
+
+    // The last copy beats of a page are held at channel 1's port while the pointer is read. The page must not be
+    // recorded until they are taken. Channel 1 has taken 192 beats modulo 256 before the copy, and a page is 256
+    // beats on one channel, so the page ends with the channel's push count in the upper half of its 8-bit range.
+    task migrate_held_page();
+      longint unsigned hold_at;
+      longint unsigned offset;
+      int pad;
+      int len;
+      int state;
+      int region;
+      int reason;
+      int pointer;
+      real start;
+
+      masters_pressure(100, 100, 100);
+      add_region(4, 28'h0500040, 1, 0, 4'b0001);
+      add_region(5, 28'h0500050, 1, 0, 4'b0010);
+      fill_region(4);
+      wait_quiet(10000, "migrate, held page fill");
+
+      // channel 1 count to 192 modulo 256
+      pad = int'((64'd192 - u_channel1.write_beats_taken) % 64'd256) / 2;
+      offset = 0;
+      while (pad > 0) begin
+        len = pad >= 8 ? 7 : pad - 1;
+        void'(write_random(0, 24, (longint'(region_base[5]) << 12) + offset, len));
+        offset += 64'(32 * (len + 1));
+        pad -= len + 1;
+      end
+      wait_quiet(10000, "migrate, held page pad");
+      if (u_channel1.write_beats_taken % 256 < 128) begin
+        fail($sformatf("migrate, held page: channel 1 has taken %0d write beats, expected 128 to 255 modulo 256",
+                       u_channel1.write_beats_taken));
+      end
+
+      // hold the last four copy beats
+      hold_at = u_channel1.write_beats_taken + 252;
+      u_channel1.write_hold_at = hold_at;
+      start_migration(4, 0, 4'b0010, allocate_channel_pages(1, 4'b0010), 0, "migrate, held page");
+      start = $realtime;
+      while (u_channel1.write_beats_taken < hold_at && $realtime - start < 10000.0) @(posedge fclk);
+      if (u_channel1.write_beats_taken < hold_at) begin
+        fail($sformatf("migrate, held page: channel 1 took %0d of the copy beats", u_channel1.write_beats_taken + 252 - hold_at));
+      end
+      start = $realtime;
+      while ($realtime - start < 1500.0) begin
+        read_pointer(pointer);
+        read_migration(state, region, reason);
+        if (pointer != 0 || state == MIG_DONE) begin
+          fail($sformatf("migrate, held page: MIG_POINTER %0d and state %0d while copy beats of page 0 wait at channel 1",
+                         pointer, state));
+          break;
+        end
+      end
+
+      // release
+      u_channel1.write_hold_at = 0;
+      finish_migration(MIG_DONE, 1, 10000.0, "migrate, held page");
+      sweep_region(4);
+      wait_quiet(10000, "migrate, held page sweep");
+      check_region_image(4, "migrate, held page");
+      disable_region(4);
+      disable_region(5);
     endtask
 
     // An old-layout write to page 1 cannot get its data onto channel 0, so the copy reads of page 1 must wait for
@@ -2104,18 +2170,25 @@ module julgoldite_ilc_tb;
     // A master forwards the data of its read of one page into its earlier write to another page of the same
     // channel, and the other port reads the write's bytes in between. The channel model holds that read behind
     // the write, as a controller may, and returns reads in command order.
-    task forward_into_write(input int r, input int writer, input int variant, input string what);
+    task forward_into_write(input int r, input int writer, input int variant, input longint unsigned aside,
+                                     input string what);
       longint unsigned destination;
       longint unsigned source;
       logic [7:0][255:0] prior;
       logic [7:0][255:0] forwarded;
       logic [7:0][31:0] strobes;
       logic [255:0] returned;
+      longint unsigned queued;
+      logic [7:0][255:0] queued_data;
+      logic [7:0][31:0] queued_strobes;
       int write_tag;
+      int queued_tag;
+      int aside_tag;
       int meeting_tag;
       int source_tag;
       real start;
       destination = chunk_address(r, variant % 2 == 0 ? 0 : 3, 5 + variant) + 64'h40;
+      queued = chunk_address(r, variant % 2 == 0 ? 3 : 0, 14);
       source = chunk_address(r, variant % 2 == 0 ? 2 : 1, 9 + variant);
       prior = reference_burst(destination, 0);
       forwarded = reference_burst(source, 0);
@@ -2127,6 +2200,15 @@ module julgoldite_ilc_tb;
       push_write_address(writer, 40, destination, 0, 5, BURST_INCR, 1'b0);
       wait_presented(write_tag, 1000);
       if (!u_scoreboard.transfer_started(write_tag)) $display("%s: write command not presented before its data", what);
+
+      // Other writes move while the data are held. The writer queues a second write behind the first, and the
+      // other port writes another channel, so the write queue heads no longer match the incomplete write.
+      random_payload(0, queued_data, queued_strobes);
+      queued_tag = expect_write_only(writer, 43, queued, 0, 5, BURST_INCR, queued_data, queued_strobes);
+      push_write_address(writer, 43, queued, 0, 5, BURST_INCR, 1'b0);
+      aside_tag = write_random(1 - writer, 44, aside, 0);
+      wait_write(aside_tag, 1000, {what, ", write on another channel"});
+      wait_fclk(20);
 
       // read of the write's bytes from the other port
       u_scoreboard.mark_unknown(destination >> 5, 1);
@@ -2146,7 +2228,9 @@ module julgoldite_ilc_tb;
 
       // The data go in after a hang as well, so that the run can go on.
       push_write_data(writer, 0, forwarded, strobes);
+      push_write_data(writer, 0, queued_data, queued_strobes);
       wait_write(write_tag, 3000, {what, ", forwarding write"});
+      wait_write(queued_tag, 3000, {what, ", queued write"});
       wait_read(meeting_tag, 3000, {what, ", read of the write's bytes"});
       wait_read(source_tag, 3000, {what, ", forwarded read"});
       if (u_scoreboard.read_returned.exists(meeting_tag)) begin
@@ -2166,16 +2250,19 @@ module julgoldite_ilc_tb;
       channels_pressure(100, 100, 0, 64);
       masters_pressure(100, 100, 100);
       first_channel = random_below(4);
+      add_region(5, 28'h0A00100, 2, 0, 4'b1111);
       for (int variant = 0; variant < 4; variant++) begin
         int channel;
         int writer;
         channel = (first_channel + variant) % 4;
         writer = variant % 2;
         add_region(4, 28'h0A00000 + 28'(16 * variant), 4, variant % 3, 4'b0001 << channel);
-        forward_into_write(4, writer, variant, $sformatf("forward_read, port %0d forwarding on ch%0d", writer, channel));
+        forward_into_write(4, writer, variant, address_on_channels(5, ~(4'b0001 << channel), 2 * variant),
+                           $sformatf("forward_read, port %0d forwarding on ch%0d", writer, channel));
         check_channel_image($sformatf("forward_read, variant %0d", variant));
       end
       disable_region(4);
+      disable_region(5);
     endtask
 
     // migrate_traffic and migrate_pressure runs
