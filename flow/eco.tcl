@@ -59,8 +59,10 @@ proc extracted_hold {name} {
 }
 
 # Endpoints within this margin of a hold miss get a delay cell. With the constraints read after the wires, this
-# session and the sign-off's agreed within 1 ps on the paths that missed.
-set hold_margin 5
+# session and the sign-off's agreed within 1 ps on the paths that missed. The margin stays at 2 ps, because this
+# session sees no functional setup: at 5 ps a delay cell went to an endpoint that met hold by 4.3 ps and took
+# 60 ps from the setup slack of a channel input path through the same pin.
+set hold_margin 2
 extracted_hold routed
 set targets {}
 foreach scene [get_scenes] {
