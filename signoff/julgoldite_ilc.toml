@@ -43,14 +43,6 @@ modes = ["capture"]
 from = ["rst_fabric_n", "rst_memory_n", "rst_ring_n", "test_domain"]
 reason = "in test mode the resets bypass their synchronizers and, like test_domain, stay fixed while a pattern is captured"
 
-# In capture, scan_en falls while every capture clock is quiet. Its paths to the scan flops, clock gates and OCC
-# synchronizers are bounded in constraints/capture.sdc by the time to the OCC's first pulse.
-[[crossing]]
-scheme = "other"
-modes = ["capture"]
-from = ["scan_en"]
-reason = "the tester lowers scan_en with the clocks quiet, and every path from it is bounded by a maximum delay shorter than the three PLL periods before the first capture pulse"
-
 # Reset ports, each through a two-stage synchronizer in every domain that sees it
 [[crossing]]
 scheme = "reset"
