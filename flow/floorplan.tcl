@@ -9,7 +9,7 @@ set_thread_count 4
 # The scan swap comes first, so that the core is sized for the cells that will be placed.
 source flow/scan_swap.tcl
 
-# core area at the starting utilization
+# cell and macro area
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -23,15 +23,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.56
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
 # A 2:1 die whose height is a whole number of rows, so that its width is a whole number of sites too. The
-# margin between die and core leaves room for the dense pin rows on the long edges.
+# margin between die and core leaves room for the dense pin rows on the long edges. The outline is the one
+# sized at RTL freeze for 56% starting utilization (590 rows, 318.6 by 159.3 um), which chip integration plans
+# around, so a later RTL change keeps it and moves the utilization instead.
 set row 0.27
 set margin 4.32
-set height [expr {(6 * $margin + sqrt(36 * $margin * $margin - 8 * (4 * $margin * $margin - $core_area))) / 4}]
-set height [expr {round($height / $row) * $row}]
+set height [expr {590 * $row}]
 set width [expr {2 * $height}]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
