@@ -1854,7 +1854,34 @@ module julgoldite_ilc_tb;
     // The last copy beats of a page are held at channel 1's port while the pointer is read. The page must not be
     // recorded until they are taken. Channel 1 has taken 192 beats modulo 256 before the copy, and a page is 256
     // beats on one channel, so the page ends with the channel's push count in the upper half of its 8-bit range.
+    // channel model write counts and holds
+    function automatic longint unsigned channel_beats_taken(input int channel);
+      case (channel)
+        0: return u_channel0.write_beats_taken;
+        1: return u_channel1.write_beats_taken;
+        2: return u_channel2.write_beats_taken;
+        default: return u_channel3.write_beats_taken;
+      endcase
+    endfunction
+
+    task hold_write_at(input int channel, input longint unsigned count);
+      case (channel)
+        0: u_channel0.write_hold_at = count;
+        1: u_channel1.write_hold_at = count;
+        2: u_channel2.write_hold_at = count;
+        default: u_channel3.write_hold_at = count;
+      endcase
+    endtask
+
+    // Each channel in turn takes the copy of a one-page region, with its count of write beats at 128 to 255 modulo
+    // 256 and the last four copy beats held at its port.
     task migrate_held_page();
+      for (int channel = 0; channel < 4; channel++) begin
+        migrate_held_page_on((channel + 1) % 4, channel);
+      end
+    endtask
+
+    task migrate_held_page_on(input int source, input int channel);
       longint unsigned hold_at;
       longint unsigned offset;
       int pad;
@@ -1864,15 +1891,17 @@ module julgoldite_ilc_tb;
       int reason;
       int pointer;
       real start;
+      string what;
+      what = $sformatf("migrate, held page on channel %0d", channel);
 
       masters_pressure(100, 100, 100);
-      add_region(4, 28'h0500040, 1, 0, 4'b0001);
-      add_region(5, 28'h0500050, 1, 0, 4'b0010);
+      add_region(4, 28'h0500040, 1, 0, 4'(1 << source));
+      add_region(5, 28'h0500050, 1, 0, 4'(1 << channel));
       fill_region(4);
-      wait_quiet(10000, "migrate, held page fill");
+      wait_quiet(10000, {what, ", fill"});
 
-      // channel 1 count to 192 modulo 256
-      pad = int'((64'd192 - u_channel1.write_beats_taken) % 64'd256) / 2;
+      // count to 192 modulo 256
+      pad = int'((64'd192 - channel_beats_taken(channel)) % 64'd256) / 2;
       offset = 0;
       while (pad > 0) begin
         len = pad >= 8 ? 7 : pad - 1;
@@ -1880,38 +1909,38 @@ module julgoldite_ilc_tb;
         offset += 64'(32 * (len + 1));
         pad -= len + 1;
       end
-      wait_quiet(10000, "migrate, held page pad");
-      if (u_channel1.write_beats_taken % 256 < 128) begin
-        fail($sformatf("migrate, held page: channel 1 has taken %0d write beats, expected 128 to 255 modulo 256",
-                       u_channel1.write_beats_taken));
+      wait_quiet(10000, {what, ", pad"});
+      if (channel_beats_taken(channel) % 256 < 128) begin
+        fail($sformatf("%s: the channel has taken %0d write beats, expected 128 to 255 modulo 256", what,
+                       channel_beats_taken(channel)));
       end
 
       // hold the last four copy beats
-      hold_at = u_channel1.write_beats_taken + 252;
-      u_channel1.write_hold_at = hold_at;
-      start_migration(4, 0, 4'b0010, allocate_channel_pages(1, 4'b0010), 0, "migrate, held page");
+      hold_at = channel_beats_taken(channel) + 252;
+      hold_write_at(channel, hold_at);
+      start_migration(4, 0, 4'(1 << channel), allocate_channel_pages(1, 4'(1 << channel)), 0, what);
       start = $realtime;
-      while (u_channel1.write_beats_taken < hold_at && $realtime - start < 10000.0) @(posedge fclk);
-      if (u_channel1.write_beats_taken < hold_at) begin
-        fail($sformatf("migrate, held page: channel 1 took %0d of the copy beats", u_channel1.write_beats_taken + 252 - hold_at));
+      while (channel_beats_taken(channel) < hold_at && $realtime - start < 10000.0) @(posedge fclk);
+      if (channel_beats_taken(channel) < hold_at) begin
+        fail($sformatf("%s: the channel took %0d of the copy beats", what, channel_beats_taken(channel) + 252 - hold_at));
       end
       start = $realtime;
       while ($realtime - start < 1500.0) begin
         read_pointer(pointer);
         read_migration(state, region, reason);
         if (pointer != 0 || state == MIG_DONE) begin
-          fail($sformatf("migrate, held page: MIG_POINTER %0d and state %0d while copy beats of page 0 wait at channel 1",
+          fail($sformatf("%s: MIG_POINTER %0d and state %0d while copy beats of page 0 wait at the channel", what,
                          pointer, state));
           break;
         end
       end
 
       // release
-      u_channel1.write_hold_at = 0;
-      finish_migration(MIG_DONE, 1, 10000.0, "migrate, held page");
+      hold_write_at(channel, 0);
+      finish_migration(MIG_DONE, 1, 10000.0, what);
       sweep_region(4);
-      wait_quiet(10000, "migrate, held page sweep");
-      check_region_image(4, "migrate, held page");
+      wait_quiet(10000, {what, ", sweep"});
+      check_region_image(4, what);
       disable_region(4);
       disable_region(5);
     endtask
