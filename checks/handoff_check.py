@@ -19,8 +19,12 @@ VIEWS = ([f"{DESIGN}.odb", f"{DESIGN}.gds", f"{DESIGN}.v", f"{DESIGN}_scan_chain
          + [f"{DESIGN}_{mode}.sdc" for mode in MODES] + ["occ_results.rst", "occ_results.tsv"])
 COPIES = {f"{DESIGN}.odb": "final.odb", f"{DESIGN}.gds": "final.gds", f"{DESIGN}.v": "final.v"}
 CLOCKS = ["fclk", "mclk", "rclk", "tclk"]
+# Capture leaves scan_en free, since its fall is timed there, and holds the OCC mux selects instead.
 CASES = {"func": {"test_mode": "0", "scan_en": "0"}, "shift": {"test_mode": "1", "scan_en": "1"},
-         "capture": {"test_mode": "1", "scan_en": "0"}}
+         "capture": {"test_mode": "1"}}
+PIN_CASES = {"func": {}, "shift": {},
+             "capture": {f"{occ}.u_mux.{pin}": "0" for occ in ("u_fclk_occ", "u_mclk_occ")
+                         for pin in ("u_cell/A1", "u_invert/A")}}
 OBSTRUCTED = [f"M{number}" for number in range(1, 8)]
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 CHAINS = 16
@@ -407,7 +411,8 @@ def table_value(table, templates, point):
 
 def read_sdc(name):
     """Commands of a written SDC, one per logical line, with the objects they name."""
-    sdc = {"commands": [], "clocks": {}, "cases": {}, "ports": set(), "pins": set(), "loads": {}, "paths": []}
+    sdc = {"commands": [], "clocks": {}, "cases": {}, "pin_cases": {}, "ports": set(), "pins": set(), "loads": {},
+           "paths": []}
     with open(name) as source:
         raw = source.read()
     for number, line in enumerate(raw.splitlines(), 1):
@@ -427,9 +432,9 @@ def read_sdc(name):
             if match:
                 sdc["clocks"][match.group(1)] = float(match.group(2))
         elif words[0] == "set_case_analysis":
-            match = re.match(r"set_case_analysis (\S+) \[get_ports \{(\S+)\}\]", line)
+            match = re.match(r"set_case_analysis (\S+) \[get_(ports|pins) \{(\S+)\}\]", line)
             if match:
-                sdc["cases"][match.group(2)] = match.group(1)
+                sdc["cases" if match.group(2) == "ports" else "pin_cases"][match.group(3)] = match.group(1)
         elif words[0] == "set_load":
             match = re.match(r"set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]", line)
             if match:
@@ -665,6 +670,8 @@ def check_sdc(args, layout, instances, mode):
         problems.append(f"clocks {sorted(sdc['clocks'])}")
     if sdc["cases"] != CASES[mode]:
         problems.append(f"case analysis {sdc['cases']}, not {CASES[mode]}")
+    if sdc["pin_cases"] != PIN_CASES[mode]:
+        problems.append(f"case analysis on pins {sdc['pin_cases']}, not {PIN_CASES[mode]}")
     strange_ports = sorted(sdc["ports"] - set(layout["pins"]))
     if strange_ports:
         problems.append(f"ports not in the layout: {strange_ports[:5]}")
