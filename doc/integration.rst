@@ -291,7 +291,8 @@ Open items
 ==========
 
 The figures in this note are those of release 1.2 (0e4471a, tag ``v1.2``), the layout of 79de138, whose grid
-lies on M8 and M9 alone. It was signed off by ``make signoff`` in a fresh worktree and by the release run of the
+lies on M8 and M9 alone. The RTL has since been mended (``runs/rtl_mends.rst``), and the layout of the mended RTL
+keeps the same outline and pins but has not yet been signed off, so no hand-off view of it is given here. It was signed off by ``make signoff`` in a fresh worktree and by the release run of the
 sign-off command (``runs/release_1_2.rst``). Release 1.1 (ddac0ba) has the same layout and the same views but
 for the commit that the manifest names, with an earlier testbench. Release 1.0 (0c57ac9) differs in its grid, which also has sparse M7
 straps (0.544 um every 12 um for each net), and in the figures that ``runs/release.rst`` gives. These items stay

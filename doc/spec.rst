@@ -637,12 +637,13 @@ Most of the cells are flops. The largest groups are fixed by the architecture:
      - about 15,250 um\ :sup:`2`
 
 At 56% utilization the core needs 27,230 um\ :sup:`2`, and a 2:1 rectangle of that area is 233 by 117 um. The
-count comes to about 55,000 instances against the 50,000 first expected. The first synthesis decides both, and the
-floorplan script derives the core again from the synthesized netlist.
+count comes to about 55,000 instances against the 50,000 first expected. The first synthesis decides both.
 
 The first synthesis of the whole design (commit 7689004, ``runs/placement.rst``) gave 115,706 cells, 37,375
 registers and 21,863 um\ :sup:`2` with the SRAMs, so the core at 56% came out at 309 by 155 um and placement holds
-about 149,000 instances with taps and repair buffers. The estimate above missed in two places. The registers grew
+about 149,000 instances with taps and repair buffers. The outline settled at 318.6 by 159.3 um with the netlist
+frozen at RTL freeze, and the floorplan script keeps it since, so later RTL changes move the utilization (56.8%
+for the mended RTL of ``runs/rtl_mends.rst``). The estimate above missed in two places. The registers grew
 by the eight-beat channel write FIFOs (four beats gave 0.85 write beats per cycle), the merge's read-ahead queues
 that keep the return latency within 11 cycles, and the pipelining of the request side for the fabric clock. The
 logic grew far more, to about 78,000 cells. Each channel's write mover selects 144 bits out of both ports' 16-beat

@@ -121,3 +121,47 @@ branches                   99.2%                         99.6%
 The ring and capture run caught ``ilc_occ.sv:32``. A copy of the RTL whose two OCCs set the pulse enable to 1
 in their idle branch also failed that run (port 0 took 11 W beats after an fclk capture, against 14). The four
 survivors above remain, and the three open branches are those named above.
+
+Cases for the RTL mends
+-----------------------
+
+Each fault of ``rtl_mends.rst`` got a routine, chained into one of the twelve runs, that fails on the RTL before
+its mend and passes after it. On the earlier RTL they failed with, for example::
+
+  BENCH FAIL forward_read, port 0 forwarding on ch3: read at 0000000a00002900 on port 0 not answered within
+    5000 ns while port 0's write at 0000000a00000540 waits for its data
+  BENCH FAIL migrate_traffic: page 0 never done, MIG_POINTER stays at 0 and MIG_STATUS at state 1 for 10000 ns
+  BENCH FAIL migrate_restart, start 60 ns after a fabric reset, 2 rewrites: channel 0 line 0000000000040e00
+    holds ...0c11...0c10... for fabric beat 0000000740000000, expected ...0c01...0c00...
+  BENCH FAIL ring: restore_ring_twice, second reset 60 ns after the first reads kind 2 data 00000000, expected
+    00770000
+
+``migrate_restart`` fails on the earlier RTL only where rewrites of disabled regions delay the station's start
+message, because without them the owed read is that of chunk 0 itself and its data match by chance. The routines
+that sweep a reset across a window of the other side's restore cover the windows in steps of 2 to 15 ns. The
+whole bench now takes 24.7 s of RTL simulation time (6.5 s before), under the 40 s that the sign-off allows.
+
+``signoff run --only lock,design,bench,coverage,mutants`` on the mended RTL (-j 4 on a509feb with the first
+cases, and in CI on 9c7c766):
+
+=========================  =========================  =========================
+Figure                     0e4471a                    9c7c766
+=========================  =========================  =========================
+mutants, whole draw        27 of 30 (90%)             26 of 30 (86.7%)
+mutants, control draw      19 of 20 (95%)             19 of 20 (95%)
+lines                      100%                       99.9% (1,897 of 1,899)
+branches                   99.6%                      99.5% (765 of 769)
+=========================  =========================  =========================
+
+The run on a509feb left two new survivors, the crossbar's block register of the read rule loaded on the inverted
+condition (``ilc_request_xbar.sv:390``) and bit 7 of a channel's count of pushed writes stuck at 0
+(``ilc_write_mover.sv:306``). ``forward_read`` now moves other writes through the crossbar while the forwarding
+write waits, which kills the first. For the second, ``migrate`` lets each channel in turn take the copy of a
+one-page region with its count at 128 to 255 modulo 256 and its last four copy beats held at the port, and checks
+that ``MIG_POINTER`` stays at 0 until they are taken. Its first form, on channel 1 alone, left the mutant alive on
+channel 3 in the CI run of 9c7c766. A copy of the RTL with bit 7 of channel 3's count held at 0 now fails the
+migrate run at 9cc7bc7 (``MIG_POINTER 1 and state 3 while copy beats of page 0 wait at the channel``). The four
+survivors of the earlier section remain. The uncovered lines and branches are the copy engine's mark of a read
+left owed by a restart (``ilc_migration.sv:219`` and ``220``), which no run reaches now that the station sends no
+start twice, the unreachable arm in the issue stage and the two guards of the station named above. The copy
+engine's own mend of D1 is therefore not exercised by the bench.

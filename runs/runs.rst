@@ -32,6 +32,10 @@ Run                    Commit   Stage reached       fclk WNS  mclk WNS  TNS     
 `release 1.1`_         ddac0ba  whole sign-off      +4.0 ps   --        --       +4.5 ps   1         0      --
 `capture in bench`_    85835e6  whole, stopped      --        --        --       --        --        --     --
 `release 1.2`_         0e4471a  whole sign-off      +4.0 ps   --        --       +4.5 ps   1         0      --
+`mended RTL`_          3d1abe2  routed, slack       +9.2 ps   -16.5 ps  --       --        5         0      23,519
+`ECO margin 2 ps`_     9c7c766  whole, failed       --        --        --       --        5         0      23,519
+`crossing entry`_      0525300  whole, stopped      --        --        --       --        5         0      23,519
+`frozen outline`_      9cc7bc7  whole, running      +8.9 ps   +43.4 ps  --       +5.3 ps   4         0      23,519
 =====================  =======  ==================  ========  ========  =======  ========  ========  =====  ======
 
 Area is the synthesized cell area with the eight SRAMs, in um2. Overflow is the router's global-route overflow
@@ -54,8 +58,9 @@ capture run of the main bench.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 134bc1d. The runs from 3afc557 on, both whole sign-off runs included, used that RTL
-on a die of 318.6 by 159.3 um. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit 134bc1d, and the runs from 3afc557 to release 1.2 used it on a die of 318.6 by
+159.3 um. It was reopened for the six faults of ``rtl_mends.rst``, and the runs from 3d1abe2 on use the mended
+RTL. Later RTL changes need a reason from a report, a review or a failing test.
 
 .. _first placement: placement.rst#first-placement
 .. _pipelined requests: placement.rst#pipelined-requests
@@ -81,4 +86,8 @@ on a die of 318.6 by 159.3 um. Later RTL changes need a reason from a report, a 
 .. _release 1.1: release_1_1.rst
 .. _capture in bench: bench.rst#capture-run-in-the-main-bench
 .. _release 1.2: release_1_2.rst
+.. _mended RTL: rtl_mends.rst#layout
+.. _ECO margin 2 ps: rtl_mends.rst#layout
+.. _crossing entry: rtl_mends.rst#layout
+.. _frozen outline: rtl_mends.rst#sign-off
 
