@@ -119,7 +119,10 @@ OCC pulses, scan flush, four-state outputs      130, 16, 50 of as many      130,
 which still expected ``scan_en`` held at 0, and the check now holds the capture SDC to ``test_mode`` and the
 four mux select pins instead (cb42018, 13 of 14 when run again). The port timing item failed: the Liberty view
 gives the setup of ``ch0_cmd_ready`` as 203.56 ps where the timer gives 199.68 ps, 3.88 ps apart against the
-check's 2 ps (0.79 ps on release 1.2). That miss is not yet explained.
+check's 2 ps (0.79 ps on release 1.2). The check reads the view's table at a clock transition of 0, and the
+table falls by 6 ps across its clock transitions (203.56 ps at 0, 199.81 ps at 40 ps), so the timer's figure
+matches the view at a clock transition near 40 ps. Whether the view or the check's reading is at fault was not
+settled.
 
 ``.ci/run`` in a clean clone of 9c7c766 with an empty HOME passed 9 of 9 in 51 minutes 31 seconds, beside the
 whole runs on 9c7c766 and 0525300 and the flow of d9e6dcf. Its early sign-off took 35 minutes, and its exception check ended 25
