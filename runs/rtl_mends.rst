@@ -81,12 +81,18 @@ Sign-off
 
 ``signoff run signoff/julgoldite_ilc.toml -j 10 --record -D layout=build/flow_fixed`` started at 21:27 on
 2026-12-25 in a worktree of 9cc7bc7, whose flow inputs equal those of d9e6dcf (every stage stamp matched). By
-22:48 it had passed these checks, with no check failed::
+22:49 it had passed 20 checks and failed one::
 
   PASS  lock, design, size, placement, bench, structure, coverage, grid, macros, equiv, crossings, rtl, lvs,
         power, mutants, electrical, parasitics, slack (63 of 63), corners, gatesim (24 of 24)
+  FAIL  ir           1 of 2 items passed, 4872 s
+          fail drop/VDD: 3.0786 % (at most 3), 21.5 mV at clkbuf_leaf_426__041074_ (22.734, 72.63)
 
-drc, ir, routing, exceptions, clocks, constrained, sdc and goals were still running.
+drc, routing, exceptions, clocks, constrained, sdc and goals were still running. The workload draws 133 mW, as
+on release 1.2, but the worst VDD drop moved to a leaf clock buffer near the west edge and rose from 2.91% to
+3.08%, while VSS reads 2.38% (2.18% before). The grid is the one of release 1.2, and the mended netlist fills
+56.8% of the same core. The miss stands in ``signoff/pending`` as ``ir:drop/VDD``. A fix needs a grid change
+near the clock entry on the west edge and a new layout, which was not started.
 
 The timing reports of that run give these worst slacks, on extracted wires with 5% OCV:
 
