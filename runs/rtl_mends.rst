@@ -91,8 +91,11 @@ Sign-off
 drc, routing, exceptions, clocks, constrained, sdc and goals were still running. The workload draws 133 mW, as
 on release 1.2, but the worst VDD drop moved to a leaf clock buffer near the west edge and rose from 2.91% to
 3.08%, while VSS reads 2.38% (2.18% before). The grid is the one of release 1.2, and the mended netlist fills
-56.8% of the same core. The miss stands in ``signoff/pending`` as ``ir:drop/VDD``. A fix needs a grid change
-near the clock entry on the west edge and a new layout, which was not started.
+56.8% of the same core. The miss stands in ``signoff/pending`` as ``ir:drop/VDD``. Only six M1 nodes read more
+than 3% (``ir/VDD.voltage.csv`` of the run), all on the rail of the row at y = 72.63 um between x = 21.8 and
+23.6 um, where the row ends at edge cells and the leaf clock buffer sits at the end of the segment. The rails
+reach M9 only where an M9 strap crosses them, every 12 um for each net, so that segment is fed from one side. A
+fix needs a grid change for such row ends and a new layout, which was not started.
 
 The timing reports of that run give these worst slacks, on extracted wires with 5% OCV:
 
