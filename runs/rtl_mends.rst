@@ -137,3 +137,6 @@ settled.
 whole runs on 9c7c766 and 0525300 and the flow of d9e6dcf. Its early sign-off took 35 minutes, and its exception check ended 25
 minutes in. The exceptions now cover 108,320 endpoints against 27,548 before, because the bound on ``scan_en``
 reaches every scan flop. It was not run alone.
+
+``.ci/run`` in a clean clone of ae4cc5e with an empty HOME passed 9 of 9 in 51 minutes 11 seconds, beside the
+exception audit of the whole run above, with its early sign-off's constrained check ending 34 minutes in.
