@@ -88,8 +88,10 @@ Sign-off
   FAIL  ir           1 of 2 items passed, 4872 s
           fail drop/VDD: 3.0786 % (at most 3), 21.5 mV at clkbuf_leaf_426__041074_ (22.734, 72.63)
 
-drc passed at 5,118 s (3 of 3). At 00:05 routing, exceptions, clocks, constrained, sdc and goals were still
-running, and the exception audits of func, capture and shift at SS had run for more than 80 minutes each. The workload draws 133 mW, as
+drc passed at 5,118 s (3 of 3). At 00:40 routing, exceptions, clocks, constrained, sdc and goals were still
+running, and the exception audits of func, capture and shift at SS had run for nearly two hours each (the whole
+exception check of release 1.2 took 2 hours 5 minutes). The run could not reach its verdict in the time left, so
+the next whole run starts again. The workload draws 133 mW, as
 on release 1.2, but the worst VDD drop moved to a leaf clock buffer near the west edge and rose from 2.91% to
 3.08%, while VSS reads 2.38% (2.18% before). The grid is the one of release 1.2, and the mended netlist fills
 56.8% of the same core. The miss stands in ``signoff/pending`` as ``ir:drop/VDD``. Only six M1 nodes read more
