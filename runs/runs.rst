@@ -35,7 +35,7 @@ Run                    Commit   Stage reached       fclk WNS  mclk WNS  TNS     
 `mended RTL`_          3d1abe2  routed, slack       +9.2 ps   -16.5 ps  --       --        5         0      23,519
 `ECO margin 2 ps`_     9c7c766  whole, failed       --        --        --       --        5         0      23,519
 `crossing entry`_      0525300  whole, stopped      --        --        --       --        5         0      23,519
-`frozen outline`_      9cc7bc7  whole, running      +8.9 ps   +43.4 ps  --       +5.3 ps   4         0      23,519
+`frozen outline`_      9cc7bc7  whole, unfinished   +8.9 ps   +43.4 ps  --       +5.3 ps   4         0      23,519
 =====================  =======  ==================  ========  ========  =======  ========  ========  =====  ======
 
 Area is the synthesized cell area with the eight SRAMs, in um2. Overflow is the router's global-route overflow
