@@ -915,6 +915,12 @@ cut spacing of it. Each SRAM is joined from its M4 pins to M5 straps and from th
 stacks of two by eight cuts at 80 nm, which keep the M6 and M7 shapes within the deck's width rules. The supply
 pins are 16 um pads on M9, one every 40 um for each net, the two nets staggered by 20 um.
 
+A rail takes current only at the stacks under its net's M9 straps, so a row that stops at an SRAM halo or at the
+core edge feeds the cells past its last stack from one side. Wherever the last stack of a net lies more than 4 um
+from a row end, the grid adds a short strap of that net near the end, over the same rows, with the stacks of a
+regular strap copied under it. Such a strap keeps 1 um from every other strap, as M9 needs beside a 1.6 um strap,
+and carries no bump pin.
+
 Verification
 ============
 

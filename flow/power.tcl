@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails, straps on M8 and M9, SRAMs joined from their M4 pins, bumps on M9
+# Power grid: M1 and M2 rails, straps on M8 and M9, SRAMs joined from their M4 pins, bumps on M9, row-end straps
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -102,6 +102,132 @@ foreach {name offset} {VDD 15.0 VSS 35.0} {
     }
   }
 }
+
+# Row ends. A rail is fed only by the stacks under the M9 straps of its net, so a row that stops at an SRAM halo
+# or at the core edge carries the current of the cells past its last stack from one side. Where that last stack
+# lies more than 4 um from the row end, a strap of the net is added near the end over the same rows, with the
+# stacks of a regular strap copied under it. These straps carry no bump pin.
+set row_end_reach [expr {round(4.0 * $dbu)}]
+set row_end_gain [expr {round(2.0 * $dbu)}]
+set strap_width [expr {round(1.6 * $dbu)}]
+set strap_clearance [expr {round(1.0 * $dbu)}]
+set end_inset [expr {round(0.35 * $dbu)}]
+
+# rows with the same extent, in runs without a gap
+set row_groups {}
+foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]] {
+  set box [$row getBBox]
+  set key [list [$box xMin] [$box xMax]]
+  if {[dict exists $row_groups $key] && [lindex [dict get $row_groups $key] end 1] == [$box yMin]} {
+    set runs [dict get $row_groups $key]
+    lset runs end 1 [$box yMax]
+    dict set row_groups $key $runs
+  } else {
+    dict lappend row_groups $key [list [$box yMin] [$box yMax]]
+  }
+}
+
+# regular straps of each net, as x ranges
+foreach name {VDD VSS} {
+  set ranges {}
+  foreach column [dict get $strap_columns $name] {
+    lappend ranges [lrange $column 0 1]
+  }
+  dict set regular_straps $name [lsort -unique -index 0 -integer $ranges]
+}
+
+# A strap's copy source: the boxes of the stacks below it between two heights, that is every via, and the
+# metal pieces that the grid builder added between the vias.
+proc stack_boxes {net left right bottom top} {
+  set found {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x < $left || $x > $right || $y < $bottom || $y > $top} {
+        continue
+      }
+      if {[$box isVia] || [$box getWireShapeType] eq "DRCFILL"} {
+        lappend found $box
+      }
+    }
+  }
+  return $found
+}
+
+set added 0
+set taken {}
+foreach range [concat [dict get $regular_straps VDD] [dict get $regular_straps VSS]] {
+  lappend taken [list {*}$range [$core yMin] [$core yMax]]
+}
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set swire [lindex [$net getSWires] 0]
+  dict for {extent runs} $row_groups {
+    lassign $extent row_left row_right
+    foreach run $runs {
+      lassign $run bottom top
+
+      # regular straps of this net over these rows
+      set inside {}
+      foreach range [dict get $regular_straps $name] {
+        set center [expr {([lindex $range 0] + [lindex $range 1]) / 2}]
+        if {$center > $row_left + $end_inset && $center < $row_right - $end_inset} {
+          lappend inside $center
+        }
+      }
+      if {![llength $inside]} {
+        continue
+      }
+      set reference [lindex $inside 0]
+
+      foreach {end direction nearest} [list $row_left 1 [lindex $inside 0] $row_right -1 [lindex $inside end]] {
+        if {abs($nearest - $end) <= $row_end_reach} {
+          continue
+        }
+
+        # nearest place to the end that keeps clear of every strap
+        set place ""
+        for {set center [expr {$end + $direction * $end_inset}]} \
+          {abs($center - $end) <= abs($nearest - $end) - $row_end_gain} {incr center [expr {$direction * $dbu / 10}]} {
+          set free 1
+          foreach range $taken {
+            lassign $range left right low high
+            if {$center + $strap_width / 2 + $strap_clearance > $left && $center - $strap_width / 2 - $strap_clearance < $right
+                && $top > $low && $bottom < $high} {
+              set free 0
+              break
+            }
+          }
+          if {$free} {
+            set place $center
+            break
+          }
+        }
+        if {$place eq ""} {
+          puts "power: no room for a $name strap at the row end $end ([expr {double($bottom) / $dbu}] um)"
+          continue
+        }
+
+        set shift [expr {$place - $reference}]
+        foreach box [stack_boxes $net [expr {$reference - $strap_width / 2}] [expr {$reference + $strap_width / 2}] $bottom $top] {
+          if {[$box isVia]} {
+            lassign [$box getViaXY] x y
+            odb::dbSBox_create $swire [$box getBlockVia] [expr {$x + $shift}] $y [$box getWireShapeType]
+          } else {
+            odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $shift}] [$box yMin] \
+              [expr {[$box xMax] + $shift}] [$box yMax] [$box getWireShapeType]
+          }
+        }
+        odb::dbSBox_create $swire [$tech findLayer M9] [expr {$place - $strap_width / 2}] $bottom \
+          [expr {$place + $strap_width / 2}] $top STRIPE
+        lappend taken [list [expr {$place - $strap_width / 2}] [expr {$place + $strap_width / 2}] $bottom $top]
+        incr added
+      }
+    }
+  }
+}
+puts "power: $added straps added at row ends"
 
 # Every supply shape must reach the grid.
 check_power_grid -net VDD -error_file $::env(FLOW_DIR)/power_VDD.txt
