@@ -73,11 +73,10 @@ module ilc_request_xbar
   logic [1:0]                 pending_copy_channel;
   logic [33:0]                pending_copy_addr;
 
-  // per channel write rule, with the blocks of the write for the read rule
+  // per channel write rule
   logic [CHANNELS-1:0]        write_incomplete;
   logic [CHANNELS-1:0]        write_incomplete_port;
   logic [CHANNELS-1:0][BEAT_SEQUENCE_BITS-1:0] write_incomplete_end;
-  logic [CHANNELS-1:0][25:0]  write_incomplete_block;
   logic [1:0]                 read_waits;
 
   assign command_room = channel_command_ready;
@@ -344,23 +343,18 @@ module ilc_request_xbar
     end
   end
 
-  // Read rule: a fabric read waits while one of its fragments touches a 256-byte block of channel space that the
-  // write lacking W beats on that channel touches. The controller may hold a read of the write's bytes behind the
-  // write, and with it every read presented later on the channel, among them the read whose data a master forwards
-  // into the write. Reads from the write's own port are not held, because a read of that port that supplies the
-  // write's data is then behind them in the same queue, where holding them would stop it on every channel.
+  // Read rule: a fabric read of either port waits while one of its fragments overlaps the bytes that the write
+  // lacking W beats on that channel will write. The controller may hold a read of those bytes behind the write,
+  // and every read presented after it on the channel, among them a read whose data a master forwards into the
+  // write. Reads of other bytes pass. Ranges are kept in 32-byte units, the write's last unit computed as it is
+  // stored.
   logic [CHANNELS-1:0][33:0] write_fragment_addr;
   logic [CHANNELS-1:0][4:0]  write_fragment_beats;
-  logic [CHANNELS-1:0]       write_incomplete_crosses;
-  logic [1:0][CHANNELS-1:0]  write_incomplete_other;
+  logic [CHANNELS-1:0][28:0] write_incomplete_first;
+  logic [CHANNELS-1:0][28:0] write_incomplete_last;
   logic [1:0]                read_overlaps;
   logic [1:0]                read_overlap_seen;
   logic [1:0]                read_steady;
-
-  // A fragment holds at most 8 beats, so it touches its first block and at most the next one.
-  function automatic logic crosses_block(input logic [33:0] addr, input logic [4:0] beats);
-    return {1'b0, addr[7:5]} + beats[4:1] > 4'd8;
-  endfunction
 
   // first + 1 == next, checked bit by bit against the carries that the increment would need, so no adder is used
   function automatic logic block_after(input logic [25:0] first, input logic [25:0] next);
@@ -369,13 +363,22 @@ module ilc_request_xbar
     return (first ^ next) == carry;
   endfunction
 
-  function automatic logic shares_block(input logic [33:0] addr,
-                                        input logic [4:0] beats,
-                                        input logic [25:0] block,
-                                        input logic crosses);
-    return addr[33:8] == block
-           || (crosses && block_after(block, addr[33:8]))
-           || (crosses_block(addr, beats) && block_after(addr[33:8], block));
+  // A read fragment of 1 to 8 units ends in its first 256-byte block or the next one. The two cases are compared
+  // apart, so only a 3-bit add of the offset sits ahead of the compares.
+  function automatic logic overlaps_write(input logic [28:0] first,
+                                          input logic [3:0] units,
+                                          input logic [28:0] write_first,
+                                          input logic [28:0] write_last);
+    logic [3:0] last_offset;
+    logic       reaches_write;
+    last_offset = {1'b0, first[2:0]} + units - 4'd1;
+    if (last_offset[3]) begin
+      reaches_write = write_first[28:3] <= first[28:3]
+                      || (block_after(first[28:3], write_first[28:3]) && write_first[2:0] <= last_offset[2:0]);
+    end else begin
+      reaches_write = write_first <= {first[28:3], last_offset[2:0]};
+    end
+    return first <= write_last && reaches_write;
   endfunction
 
   always_comb begin
@@ -390,28 +393,26 @@ module ilc_request_xbar
       if (apply_fabric && apply_write && pending_channels[channel]) begin
         write_incomplete_port[channel] <= apply_port;
         write_incomplete_end[channel] <= write_end_beat[apply_port];
-        write_incomplete_block[channel] <= write_fragment_addr[channel][33:8];
-        write_incomplete_crosses[channel] <= crosses_block(write_fragment_addr[channel],
-                                                           write_fragment_beats[channel]);
+        write_incomplete_first[channel] <= write_fragment_addr[channel][33:5];
+        write_incomplete_last[channel] <= write_fragment_addr[channel][33:5]
+                                          + 29'(write_fragment_beats[channel][4:1] - 4'd1);
       end
     end
   end
 
   // Both fragments of each read head are compared with every channel's write, and the channel picks the result.
   always_comb begin
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      write_incomplete_other[0][channel] = write_incomplete[channel] && write_incomplete_port[channel];
-      write_incomplete_other[1][channel] = write_incomplete[channel] && !write_incomplete_port[channel];
-    end
     for (int port = 0; port < 2; port++) begin
       read_overlaps[port] = 1'b0;
       for (int index = 0; index < 2; index++) begin
         for (int channel = 0; channel < CHANNELS; channel++) begin
           if (index < int'(read_request[port].fragments)
               && read_request[port].fragment[index].channel == 2'(channel)
-              && write_incomplete_other[port][channel]
-              && shares_block(read_request[port].fragment[index].addr, read_request[port].fragment[index].beats,
-                              write_incomplete_block[channel], write_incomplete_crosses[channel])) begin
+              && write_incomplete[channel]
+              && overlaps_write(read_request[port].fragment[index].addr[33:5],
+                                read_request[port].fragment[index].beats[4:1],
+                                write_incomplete_first[channel],
+                                write_incomplete_last[channel])) begin
             read_overlaps[port] = 1'b1;
           end
         end
@@ -420,8 +421,8 @@ module ilc_request_xbar
   end
 
   // The compare is registered and trusted only for a read head that asked in the cycle before and was not taken.
-  // A new head waits one cycle if it shares a channel with the other port's incomplete write. The write's own
-  // state arrives a cycle after it applies, while its channels are still closed to the decision.
+  // A new head waits one cycle if it shares a channel with an incomplete write. The write's own state arrives a
+  // cycle after it applies, while its channels are still closed to the decision.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_overlap_seen <= '0;
@@ -437,7 +438,7 @@ module ilc_request_xbar
       if (read_steady[port]) begin
         read_waits[port] = read_overlap_seen[port];
       end else begin
-        read_waits[port] = (read_request[port].channels & write_incomplete_other[port]) != '0;
+        read_waits[port] = (read_request[port].channels & write_incomplete) != '0;
       end
     end
   end
