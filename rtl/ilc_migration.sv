@@ -244,6 +244,41 @@ module ilc_migration
     end
   end
 
+  // Copy writes granted and not yet complete are counted across runs, because a write of a stopped run can sit
+  // in its mover behind a channel that holds wready low. A run starts with those as stale and counts only the
+  // completions beyond them as its own, so it never ends its page early. The write granted in the cycle after a
+  // start was asked for by the run before. A memory reset discards every owed copy write without a completion.
+  logic       run_starts;
+  logic       run_started;
+  logic [4:0] writes_owed;
+  logic [4:0] owed_next;
+  logic [4:0] stale_writes;
+  logic [4:0] stale_next;
+  logic [2:0] stale_done;
+  logic [2:0] own_done;
+
+  assign run_starts = copy_start || restart_wait;
+  assign owed_next = writes_owed + 5'(write_granted) - 5'(done_count);
+  assign stale_next = stale_writes + 5'(run_started && write_granted);
+  assign stale_done = stale_next < 5'(done_count) ? 3'(stale_next) : done_count;
+  assign own_done = done_count - stale_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || memory_error) begin
+      run_started <= 1'b0;
+      writes_owed <= 5'd0;
+      stale_writes <= 5'd0;
+    end else begin
+      run_started <= run_starts;
+      writes_owed <= owed_next;
+      if (run_starts) begin
+        stale_writes <= owed_next;
+      end else begin
+        stale_writes <= stale_next - 5'(stale_done);
+      end
+    end
+  end
+
   // copy progress
   always_ff @(posedge clk) begin
     if (!rst_n || !copy_active) begin
@@ -333,7 +368,7 @@ module ilc_migration
             target_valid[channel] <= 1'b0;
           end
         end
-        written_chunks <= written_chunks + 5'(done_count);
+        written_chunks <= written_chunks + 5'(own_done);
         if (written_chunks[4] && target_valid == '0) begin
           running <= 1'b0;
           page_copied <= 1'b1;
