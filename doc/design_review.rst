@@ -341,7 +341,8 @@ case below failed on that RTL and passes on the present one.
      - Port 0 writes A cut-through and holds W until its read of B returns. Port 1's read of A is presented on
        the channel before port 0's read of B, and the controller holds it behind the write.
      - high
-     - The crossbar's read rule: no read of the other port that touches the incomplete write's 256-byte blocks.
+     - The crossbar's read rule: no read of either port whose bytes overlap those of the incomplete write on its
+       channel.
      - ``forward_read``
    * - D3
      - More than 128 write beats of other traffic pass on a channel before the page ends, or copy writes on two

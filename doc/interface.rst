@@ -299,10 +299,10 @@ The controller attached to a channel port must:
 * be reset by ``rst_memory_n``, like the block's memory side, and keep its ports idle during that reset.
 
 The third and fourth rules prevent a deadlock with a fabric master that forwards read data into the data of an
-earlier write on the same channel. The block presents no read of the other port that touches the 256-byte block of
-channel space of such a write until the write's data are all inside the block. A master that forwards must
-still not take the forwarded read from the bytes of the write itself, and, when it reads through the other port,
-not from the 256-byte blocks of channel space that the write touches, since that read would wait for the write.
+earlier write on the same channel. The block presents no read, from either port, whose bytes overlap those of
+such a write until the write's data are all inside the block. A master that forwards must still not take the
+forwarded read from the bytes of the write itself, nor send it on the write's port behind a read of those bytes,
+because the forwarded read would then wait for the write.
 
 Configuration ring
 ==================

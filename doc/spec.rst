@@ -286,15 +286,14 @@ while that data depended on a read queued behind a second write on the same chan
 a part in this too, which the interface document states.
 
 A read rule covers the other half of that case. The controller may hold a read of a write's bytes until the
-write's data arrive, and every read presented after it on the channel then waits too. So a fabric read is not
-granted while one of its fragments touches a 256-byte block of channel space that the other port's incomplete
-write on that channel touches. For example, port 0 writes A cut-through and holds its W beat until its read of B
-on the same channel returns. If port 1's read of A were presented before port 0's read of B, the channel would
-stop. The crossbar keeps the first block of each channel's incomplete write fragment and whether the fragment runs
-into the next one. A fragment holds at most eight beats, so it touches at most two blocks, and the test compares
-whole blocks, which is coarser than the bytes but needs no adder. The compare is registered, so a new read head
-waits one cycle when one of its channels carries such a write. Reads of the write's own port are not held, because
-the read that supplies the write's data may sit behind them in the same in-order queue.
+write's data arrive, and every read presented after it on the channel then waits too. So a fabric read of
+either port is not granted while one of its fragments overlaps the bytes of the incomplete write on that channel.
+For example, port 0 writes A cut-through and holds its W beat until its read of B on the same channel returns. If
+a read of A from either port were presented before port 0's read of B, the channel would stop. Reads of other
+bytes, even in the same granule, pass. The crossbar keeps the first and last 32-byte unit of each channel's
+incomplete write fragment, the last one computed as the write is granted, and compares the unit range of each
+read fragment with it. The compare is registered, so a new read head waits one cycle when one of its channels
+carries such a write.
 
 From the start of a drain to the end of a migration, fabric writes are store-and-forward. A write is granted only
 once all its W beats sit in the port's write buffer. Otherwise a cut-through write whose data depend on a held read
@@ -486,7 +485,10 @@ read's beats are taken and dropped, and the next run's first read waits for them
 run's data as its chunk. Each channel's page end is judged as that channel's copy writes leave: the count of
 writes sent is compared with the count at the chunk's push until it is reached, and the target is then cleared,
 because an 8-bit distance kept past that point wraps once 128 writes of other traffic have passed. Copy writes
-that complete on several channels in one cycle are all counted.
+that complete on several channels in one cycle are all counted. The engine also counts its copy writes granted and
+not yet complete across runs, because a write of a failed run can still wait in its mover for ``wready``. A new
+run takes the writes owed at its start as stale and does not count their completions as its own, so it never
+ends its page before all sixteen of its own chunks are written. A memory reset discards every owed copy write.
 
 Clocks, resets and test
 =======================
@@ -1047,14 +1049,6 @@ separated by commas.
 
 Known limitations
 =================
-
-* The copy engine drops the read data of a run that ended or started over, but not the completions of its copy
-  writes. A run started while copy writes of the run before it are still owed would count them as its own, and a
-  page could end one chunk short. We found no path that starts a run in that state, and no run of the testbench
-  reaches one, but this rests on reading the RTL.
-* A master that forwards read data into a write must not take that read from the write's own bytes, nor, through
-  the other port, from the 256-byte blocks of channel space that the write touches. Such a read waits for the
-  write, as the interface document states.
 
 * A memory reset loses the writes that the channel controllers had accepted and not yet executed, copy writes
   included. The unit copies only the page at the pointer again, so a page recorded just before the reset can hold
