@@ -87,9 +87,9 @@
     "plusargs": [
       "+test=random +seed=1",
       "+test=errors",
-      "+test=collide,forward_read",
+      "+test=collide,forward_read,forward_own_read,forward_block_read",
       "+test=migrate,migrate_traffic",
-      "+test=migrate_fault,migrate_pressure,migrate_restart",
+      "+test=migrate_fault,migrate_pressure,migrate_restart,migrate_resume_held",
       "+test=reset_fabric,restore_fabric_twice,open_fabric_twice",
       "+test=reset_memory",
       "+test=reset_ring,restore_ring_twice",

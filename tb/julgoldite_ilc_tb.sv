@@ -2294,6 +2294,145 @@ module julgoldite_ilc_tb;
       disable_region(5);
     endtask
 
+    // forward_own_read run
+    // The writer's own port reads the write's bytes first, and the forwarded read follows on the other port. The
+    // channel model holds the first read behind the write, so the forwarded read must not reach the channel behind it.
+    task forward_behind_own_read(input int r, input int writer, input string what);
+      longint unsigned destination;
+      longint unsigned source;
+      logic [7:0][255:0] prior;
+      logic [7:0][255:0] forwarded;
+      logic [7:0][31:0] strobes;
+      logic [255:0] returned;
+      int write_tag;
+      int meeting_tag;
+      int source_tag;
+      real start;
+      destination = chunk_address(r, 0, random_below(16)) + 64'(32 * random_below(8));
+      source = chunk_address(r, 2, random_below(16)) + 64'(32 * random_below(8));
+      prior = reference_burst(destination, 0);
+      forwarded = reference_burst(source, 0);
+      strobes = '0;
+      strobes[0] = '1;
+
+      // write command ahead of its data
+      write_tag = expect_write_only(writer, 50, destination, 0, 5, BURST_INCR, forwarded, strobes);
+      push_write_address(writer, 50, destination, 0, 5, BURST_INCR, 1'b0);
+      wait_presented(write_tag, 1000);
+      if (!u_scoreboard.transfer_started(write_tag)) $display("%s: write command not presented before its data", what);
+
+      // read of the write's bytes on the writer's port
+      u_scoreboard.mark_unknown(destination >> 5, 1);
+      meeting_tag = issue_read(writer, 51, destination, 0);
+      u_scoreboard.capture_read(meeting_tag);
+      wait_presented(meeting_tag, 300);
+      if (!u_scoreboard.transfer_started(meeting_tag)) $display("%s: read of the write's bytes held inside the block", what);
+
+      // forwarded read on the other port
+      source_tag = issue_read(1 - writer, 52, source, 0);
+      start = $realtime;
+      while (!u_scoreboard.read_done(source_tag) && $realtime - start < 2000.0) @(posedge fclk);
+      if (!u_scoreboard.read_done(source_tag)) begin
+        fail($sformatf("%s: read at %h on port %0d not answered within 2000 ns behind port %0d's read of its own write at %h, which waits for that data",
+                       what, source, 1 - writer, writer, destination));
+      end
+
+      // The data go in after a hang as well, so that the run can go on.
+      push_write_data(writer, 0, forwarded, strobes);
+      wait_write(write_tag, 3000, {what, ", forwarding write"});
+      wait_read(meeting_tag, 3000, {what, ", read of the write's bytes"});
+      wait_read(source_tag, 3000, {what, ", forwarded read"});
+      if (u_scoreboard.read_returned.exists(meeting_tag)) begin
+        returned = u_scoreboard.read_returned[meeting_tag][0];
+        if (returned != prior[0] && returned != forwarded[0]) begin
+          fail($sformatf("%s: read at %h returned %h, neither the old data %h nor the written %h", what, destination, returned,
+                         prior[0], forwarded[0]));
+        end
+      end
+      u_scoreboard.set_reference(destination, forwarded[0]);
+      wait_quiet(3000, what);
+    endtask
+
+    task test_forward_own_read();
+      int first_channel;
+      run_limit = $realtime + 30000.0;
+      channels_pressure(100, 100, 0, 64);
+      masters_pressure(100, 100, 100);
+      first_channel = random_below(4);
+      for (int variant = 0; variant < 4; variant++) begin
+        int channel;
+        int writer;
+        channel = (first_channel + variant) % 4;
+        writer = variant % 2;
+        add_region(4, 28'h0A00200 + 28'(16 * variant), 4, variant % 3, 4'b0001 << channel);
+        forward_behind_own_read(4, writer, $sformatf("forward_own_read, port %0d forwarding on ch%0d", writer, channel));
+        check_channel_image($sformatf("forward_own_read, variant %0d", variant));
+      end
+      disable_region(4);
+    endtask
+
+    // forward_block_read run
+    // The forwarded read takes other bytes of the write's 256-byte block through the other port. Those bytes are not
+    // the write's, so nothing may hold the read behind it.
+    task forward_from_block(input int r, input int writer, input string what);
+      longint unsigned block;
+      longint unsigned destination;
+      longint unsigned source;
+      logic [7:0][255:0] forwarded;
+      logic [7:0][31:0] strobes;
+      int first;
+      int write_tag;
+      int source_tag;
+      real start;
+      block = chunk_address(r, random_below(4), random_below(16));
+      first = random_below(8);
+      destination = block + 64'(32 * first);
+      source = block + 64'(32 * ((first + 1 + random_below(7)) % 8));
+      forwarded = reference_burst(source, 0);
+      strobes = '0;
+      strobes[0] = '1;
+
+      // write command ahead of its data
+      write_tag = expect_write_only(writer, 53, destination, 0, 5, BURST_INCR, forwarded, strobes);
+      push_write_address(writer, 53, destination, 0, 5, BURST_INCR, 1'b0);
+      wait_presented(write_tag, 1000);
+      if (!u_scoreboard.transfer_started(write_tag)) $display("%s: write command not presented before its data", what);
+
+      // forwarded read of the neighbouring bytes
+      source_tag = issue_read(1 - writer, 54, source, 0);
+      start = $realtime;
+      while (!u_scoreboard.read_done(source_tag) && $realtime - start < 2000.0) @(posedge fclk);
+      if (!u_scoreboard.read_done(source_tag)) begin
+        fail($sformatf("%s: read at %h on port %0d, in the 256-byte block of port %0d's write at %h but not its bytes, not answered within 2000 ns while the write waits for that data",
+                       what, source, 1 - writer, writer, destination));
+      end
+
+      // The data go in after a hang as well, so that the run can go on.
+      push_write_data(writer, 0, forwarded, strobes);
+      wait_write(write_tag, 3000, {what, ", forwarding write"});
+      wait_read(source_tag, 3000, {what, ", forwarded read"});
+      u_scoreboard.set_reference(destination, forwarded[0]);
+      wait_quiet(3000, what);
+    endtask
+
+    task test_forward_block_read();
+      int first_channel;
+      run_limit = $realtime + 30000.0;
+      channels_pressure(100, 100, 0, 64);
+      masters_pressure(100, 100, 100);
+      first_channel = random_below(4);
+      for (int variant = 0; variant < 4; variant++) begin
+        int channel;
+        int writer;
+        channel = (first_channel + variant) % 4;
+        writer = variant % 2;
+        add_region(4, 28'h0A00300 + 28'(16 * variant), 4, variant % 3, 4'b0001 << channel);
+        forward_from_block(4, writer, $sformatf("forward_block_read, port %0d forwarding on ch%0d", writer, channel));
+        check_channel_image($sformatf("forward_block_read, variant %0d", variant));
+      end
+      disable_region(4);
+    endtask
+
     // migrate_traffic and migrate_pressure runs
     int beats_taken [0:3];
     bit counting_beats = 1'b0;
@@ -2992,6 +3131,135 @@ module julgoldite_ilc_tb;
         finish_migration(MIG_DONE, 2, 20000.0, what);
         check_migrated_region(5, what);
       end
+    endtask
+
+    // migrate_resume_held run
+    function void channel_read_latency(input int channel, input int cycles);
+      case (channel)
+        0: u_channel0.read_latency = cycles;
+        1: u_channel1.read_latency = cycles;
+        2: u_channel2.read_latency = cycles;
+        default: u_channel3.read_latency = cycles;
+      endcase
+    endfunction
+
+    real held_at = 0.0;
+    bit copy_presented [0:15];
+    bit watching_copies = 1'b0;
+
+    // copy writes of one target page as presented on its channel
+    task watch_copy_writes(input int channel, input longint unsigned first_line);
+      for (int chunk = 0; chunk < 16; chunk++) copy_presented[chunk] = 1'b0;
+      watching_copies = 1'b1;
+      fork
+        while (watching_copies) begin
+          logic valid;
+          logic write;
+          logic [33:0] addr;
+          logic [3:0] len;
+          longint unsigned line;
+          @(posedge mclk);
+          case (channel)
+            0: {valid, write, addr, len} = {ch0_cmd_valid, ch0_cmd_write, ch0_cmd_addr, ch0_cmd_len};
+            1: {valid, write, addr, len} = {ch1_cmd_valid, ch1_cmd_write, ch1_cmd_addr, ch1_cmd_len};
+            2: {valid, write, addr, len} = {ch2_cmd_valid, ch2_cmd_write, ch2_cmd_addr, ch2_cmd_len};
+            default: {valid, write, addr, len} = {ch3_cmd_valid, ch3_cmd_write, ch3_cmd_addr, ch3_cmd_len};
+          endcase
+          line = longint'(addr[33:4]);
+          if (valid && write && len == 4'd15 && line >= first_line && line < first_line + 256 && line % 16 == 0) begin
+            copy_presented[(line - first_line) / 16] = 1'b1;
+          end
+        end
+      join_none
+    endtask
+
+    // A copy stops in FAILED at chunk k of page 0 while the target channel holds wready low after 5 beats of the
+    // copy write of chunk k - 1. Software resumes at once, and the old channel then answers reads after 400 cycles,
+    // so the resumed copy is still reading when the held write completes. The resumed copy must present the copy
+    // writes of all sixteen chunks before the pointer moves.
+    task resume_behind_held_write(input int trial, input int chunk, input int source, input int target,
+                                  input real stall_ns);
+      string what;
+      longint unsigned hold_at;
+      logic [21:0] target_base;
+      string missing;
+      int state;
+      int region;
+      int reason;
+      int pointer;
+      real start;
+      what = $sformatf("migrate_resume_held, chunk %0d failed on ch%0d with ch%0d held %0.0f ns", chunk, source, target,
+                       stall_ns);
+      add_region(6, 28'h0C00000 + 28'(16 * trial), 2, 0, 4'(1 << source));
+      target_base = allocate_channel_pages(2, 4'(1 << target));
+      arm_copy_error(6, 0, chunk, 2);
+      channel_read_latency(source, 20);
+      hold_at = channel_beats_taken(target) + 64'(16 * (chunk - 1) + 5);
+      hold_write_at(target, hold_at);
+      fork
+        begin
+          real since;
+          since = $realtime;
+          while (channel_beats_taken(target) < hold_at && $realtime - since < 5000.0) @(posedge mclk);
+          held_at = $realtime;
+          #(stall_ns);
+          hold_write_at(target, 0);
+        end
+      join_none
+      start_migration(6, 0, 4'(1 << target), target_base, 0, what);
+
+      // resume as soon as FAILED reads back
+      start = $realtime;
+      state = -1;
+      while (state != MIG_FAILED && $realtime - start < 5000.0) read_migration(state, region, reason);
+      if (state != MIG_FAILED) begin
+        fail($sformatf("%s: MIG_STATUS state %0d 5000 ns after the start, expected FAILED", what, state));
+        return;
+      end
+      if (channel_beats_taken(target) != hold_at) begin
+        $display("%s: the target channel took %0d beats of the copy write of chunk %0d before FAILED", what,
+                 longint'(channel_beats_taken(target)) - longint'(hold_at) + 5, chunk - 1);
+      end
+      $display("%s: wready held from %0.0f ns, FAILED read at %0.0f ns", what, held_at, $realtime);
+      u_scoreboard.end_migration(6, 1'b0, 28'd0);
+      clear_error_lines();
+      channel_read_latency(source, 400);
+      watch_copy_writes(target, longint'(target_base) << 8);
+      u_scoreboard.begin_migration(6, layout_word(migration_granule, migration_mask, migration_channel_base));
+      ring_write_expect(REG_MIG_COMMAND, 32'h1, ANSWER_OK, {what, ", resume"});
+      $display("%s: resumed at %0.0f ns", what, $realtime);
+
+      // page 0 recorded only after all its copy writes
+      start = $realtime;
+      pointer = 0;
+      while (pointer == 0 && $realtime - start < 20000.0) read_pointer(pointer);
+      watching_copies = 1'b0;
+      missing = "";
+      for (int c = 0; c < 16; c++) begin
+        if (!copy_presented[c]) missing = {missing, missing == "" ? "" : ", ", $sformatf("%0d", c)};
+      end
+      if (pointer == 0) begin
+        fail($sformatf("%s: MIG_POINTER still 0 20000 ns after the resume", what));
+      end else if (missing != "") begin
+        fail($sformatf("%s: MIG_POINTER reads %0d before the resumed copy presented its copy write of page 0, chunk %s",
+                       what, pointer, missing));
+      end
+
+      // new layout of every chunk
+      channel_read_latency(source, 72);
+      finish_migration(MIG_DONE, 2, 20000.0, what);
+      check_region_image(6, what);
+      disable_region(6);
+    endtask
+
+    // The held copy write must complete after the resume, which is answered about 125 ns after the hold begins.
+    // A stall of 400 ns leaves room for that.
+    task test_migrate_resume_held();
+      run_limit = $realtime + 50000.0;
+      channels_pressure(100, 100, 0, 64);
+      masters_pressure(100, 100, 100);
+      resume_behind_held_write(0, 1, 0, 3, 400.0);
+      resume_behind_held_write(1, 15, 2, 1, 400.0);
     endtask
 
     // restore_fabric_twice run
@@ -3747,6 +4015,8 @@ module julgoldite_ilc_tb;
       "migrate": bench.test_migrate();
       "migrate_fault": bench.test_migrate_fault();
       "forward_read": bench.test_forward_read();
+      "forward_own_read": bench.test_forward_own_read();
+      "forward_block_read": bench.test_forward_block_read();
       "migrate_traffic": bench.test_migrate_traffic();
       "migrate_pressure": bench.test_migrate_pressure();
       "reset_fabric": bench.test_reset_fabric();
@@ -3754,6 +4024,7 @@ module julgoldite_ilc_tb;
       "reset_ring": bench.test_reset_ring();
       "reset_min": bench.test_reset_min();
       "migrate_restart": bench.test_migrate_restart();
+      "migrate_resume_held": bench.test_migrate_resume_held();
       "restore_fabric_twice": bench.test_restore_fabric_twice();
       "open_fabric_twice": bench.test_open_fabric_twice();
       "restore_ring_late": bench.test_restore_ring_late();
