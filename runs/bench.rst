@@ -165,3 +165,62 @@ survivors of the earlier section remain. The uncovered lines and branches are th
 left owed by a restart (``ilc_migration.sv:219`` and ``220``), which no run reaches now that the station sends no
 start twice, the unreachable arm in the issue stage and the two guards of the station named above. The copy
 engine's own mend of D1 is therefore not exercised by the bench.
+
+Forwarding and resumed-copy cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three more routines cover the crossbar's read rule and the copy count of a resumed migration. The two forwarding
+routines map a four-page region onto one channel and run each port as the writer on all four channels in turn.
+The writer sends the AW of one beat and holds its W beat until a forwarded read returns. The routine lets the data
+in after a miss as well, so a hang is reported and the run goes on.
+
+``forward_own_read`` is chained after ``forward_read`` in the collide run. Once the write command for a beat A in
+page 0 is on the channel, the writing port reads A itself, and the other port then reads a beat B in page 2 as the
+data for the write. The channel model holds the read of A behind the write and returns reads in command order.
+The read of B must return within 2000 ns, the write must then complete, and the read of A must return either the
+old data or the written data.
+
+``forward_block_read`` follows ``forward_own_read``. The write is one beat at X + 32 i, with X 256-byte aligned,
+and the other port reads the beat at X + 32 j (j not i) as the data for the write. Those bytes are not the
+write's, so the read must return within 2000 ns, and the write must then complete.
+
+``migrate_resume_held`` is chained after ``migrate_restart`` in the migrate_fault run. It migrates a two-page
+region from one channel to another with no fabric traffic, and the old channel answers reads after 20 ``mclk``
+cycles. The copy read of chunk k of page 0 answers ``rerr`` on both reads, so the migration stops in FAILED, while
+the target channel holds ``wready`` low for 400 ns from the fifth beat of the copy write of chunk k - 1. The
+routine writes ``MIG_COMMAND`` as soon as it reads FAILED, which is about 125 ns after the hold begins, and from
+then on the old channel answers reads after 400 cycles. When ``MIG_POINTER`` first reads 1, the copy writes of
+all sixteen chunks of page 0 must have been presented on the target channel since the resume. After DONE the
+new layout must hold every chunk of the region. The routine runs for k = 1 (channel 0 to channel 3) and k = 15
+(channel 2 to channel 1). On the RTL at 65dd5b7 a stall of 150 ns fails as well, and one of 100 ns ends before
+the resume and passes.
+
+On the RTL at 65dd5b7 every case of the three routines fails, for example::
+
+  BENCH FAIL forward_own_read, port 0 forwarding on ch3: read at 0000000a002029c0 on port 1 not answered within
+    2000 ns behind port 0's read of its own write at 0000000a00200500, which waits for that data
+  BENCH FAIL forward_block_read, port 0 forwarding on ch3: read at 0000000a00300980 on port 1, in the 256-byte
+    block of port 0's write at 0000000a003009a0 but not its bytes, not answered within 2000 ns while the write
+    waits for that data
+  BENCH FAIL migrate_resume_held, chunk 1 failed on ch0 with ch3 held 400 ns: MIG_POINTER reads 1 before the
+    resumed copy presented its copy write of page 0, chunk 15
+  BENCH FAIL migrate_resume_held, chunk 1 failed on ch0 with ch3 held 400 ns: channel 3 line 0000000000045ef0
+    holds ...5ef1...5ef0... for fabric beat 0000000c00000f00, expected ...5bf1...5bf0...
+
+The routines were also run on a scratch copy of the RTL at 65dd5b7 with trial mends of the three causes. The
+read rule there holds reads of both ports and compares the channel beat range of each read fragment with that of
+the incomplete write, and the copy engine does not count the completions of copy writes that were owed when a
+run began. The mends committed to the RTL were not available for these runs. All runs used Verilator with seed 1
+on a loaded machine, so the wall times vary by some seconds between runs of one binary.
+
+==========================================  ==========================  ==========================
+Run                                         RTL at 65dd5b7              trial mends
+==========================================  ==========================  ==========================
+collide with the forwarding routines        8 errors, 30 us, 3.7 s      pass, 16 us, 1.2 s
+migrate_fault with ``migrate_resume_held``  14 errors, 115 us, 9.1 s    pass, 116 us, 10.9 s
+the other ten runs                          pass                        pass
+==========================================  ==========================  ==========================
+
+Before these routines the collide run took 12 us (1.1 s) and the migrate_fault run 97 us (6.8 s to 11.8 s).
+``migrate_resume_held`` alone takes 2.2 s. The coverage and mutant stages have not been run with the new
+routines.
