@@ -3216,9 +3216,11 @@ module julgoldite_ilc_tb;
         fail($sformatf("%s: MIG_STATUS state %0d 5000 ns after the start, expected FAILED", what, state));
         return;
       end
+      // The case only means something while the copy write of chunk k - 1 waits, five beats in, behind wready.
       if (channel_beats_taken(target) != hold_at) begin
-        $display("%s: the target channel took %0d beats of the copy write of chunk %0d before FAILED", what,
-                 longint'(channel_beats_taken(target)) - longint'(hold_at) + 5, chunk - 1);
+        fail($sformatf("%s: the target channel took %0d beats of the copy write of chunk %0d before FAILED, not 5",
+                       what, longint'(channel_beats_taken(target)) - longint'(hold_at) + 5, chunk - 1));
+        return;
       end
       $display("%s: wready held from %0.0f ns, FAILED read at %0.0f ns", what, held_at, $realtime);
       u_scoreboard.end_migration(6, 1'b0, 28'd0);
@@ -3228,6 +3230,10 @@ module julgoldite_ilc_tb;
       u_scoreboard.begin_migration(6, layout_word(migration_granule, migration_mask, migration_channel_base));
       ring_write_expect(REG_MIG_COMMAND, 32'h1, ANSWER_OK, {what, ", resume"});
       $display("%s: resumed at %0.0f ns", what, $realtime);
+      if ($realtime >= held_at + stall_ns) begin
+        fail($sformatf("%s: resumed at %0.0f ns, after wready was released at %0.0f ns", what, $realtime,
+                       held_at + stall_ns));
+      end
 
       // page 0 recorded only after all its copy writes
       start = $realtime;
