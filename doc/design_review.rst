@@ -375,3 +375,21 @@ case below failed on that RTL and passes on the present one.
      - medium
      - The capture constraints bound every path from ``scan_en`` to two ``fclk`` periods.
      - Sign-off timing in capture
+   * - D8
+     - Port 1 writes A cut-through and holds W until port 0's read of B returns. Port 1's own read of A is
+       presented on the channel before port 0's read of B, and the controller holds it behind the write.
+     - high
+     - The read rule holds the reads of both ports, those of the writing port included.
+     - ``forward_own_read``
+   * - D9
+     - Port 0 writes one beat cut-through and holds W until port 1's read of other bytes of the same 256-byte
+       block returns. The crossbar holds that read because it compared whole blocks.
+     - high
+     - The read rule compares the read's channel bytes with those of the write.
+     - ``forward_block_read``
+   * - D10
+     - A copy stops in FAILED while the target channel holds ``wready`` low on the copy write of the last good
+       chunk. The resumed run counts that write as its own, and the page is recorded one chunk short.
+     - high
+     - Copy writes still owed when a run starts are not counted for that run.
+     - ``migrate_resume_held``

@@ -1017,19 +1017,21 @@ separated by commas.
        all granules and masks, channel back-pressure.
    * - ``+test=errors``
      - ``DECERR``, each ``SLVERR`` case and ``chN_rerr``, with response counts and per-ID order.
-   * - ``+test=collide,forward_read``
+   * - ``+test=collide,forward_read,forward_own_read,forward_block_read``
      - Requests that meet on one address or resource, the split writes of opposite order, one bank filled from
        both ports, starvation, a write whose data wait for a read on the same channel. Then a master that forwards
        a read into an earlier cut-through write while the other port reads the write's address on the same
-       channel, with each port as the writer.
+       channel, while the writing port itself reads it, and while the other port forwards from other bytes of the
+       write's 256-byte block, with each port as the writer.
    * - ``+test=migrate,migrate_traffic``
      - A migration under traffic on both ports, with the data checked over the whole region, each refusal
        reason, R stalls during the copy, and DONE. Then a four-page migration while more than 128 write beats of
        other traffic pass on one channel between a page's copy writes there and the page's end.
-   * - ``+test=migrate_fault,migrate_pressure,migrate_restart``
+   * - ``+test=migrate_fault,migrate_pressure,migrate_restart,migrate_resume_held``
      - Copy read errors (retried and FAILED), and each reset during the copy. Then a migration under random
-       channel back-pressure in which copy writes on two channels complete in one cycle, and starts and resumes
-       written 0 to 250 ns after a fabric reset, with the data checked in the new layout.
+       channel back-pressure in which copy writes on two channels complete in one cycle, starts and resumes
+       written 0 to 250 ns after a fabric reset, and a resume from FAILED while the target channel still holds
+       the copy write of the last good chunk, with the data checked in the new layout.
    * - ``+test=reset_fabric,restore_fabric_twice,open_fabric_twice``
      - The fabric reset alone in mid-traffic, then an access in the first cycle allowed. Then a second fabric
        reset late in the region unit's restore, during a migration and with five regions enabled and accesses at
