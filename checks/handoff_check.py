@@ -742,8 +742,35 @@ def check_port_timing(args, layout):
     log_name = os.path.join(work, "port_timing.log")
     if os.path.exists(table):
         os.remove(table)
+    library = read_liberty(os.path.join(args.handoff, f"{DESIGN}_ss.lib"))
+    templates = {group["args"][0]: group for group in library["groups"] if group["kind"] == "lu_table_template"}
+    cell = next(group for group in library["groups"] if group["kind"] == "cell")
+    pins = liberty_pins(cell)
+    loads = read_sdc(os.path.join(args.handoff, f"{DESIGN}_func.sdc"))["loads"]
+
+    # The model writes its setup and hold tables with every output at its max_capacitance, the port's own net
+    # included, so the timer gets the same loads for the inputs.
+    outputs = sorted(name for name, pin in pins.items() if pin["attributes"].get("direction") == "output")
+    limits = {}
+    for name in outputs:
+        attributes = pins[name]["attributes"]
+        if "max_capacitance" not in attributes or name not in loads:
+            problems.append(f"{name}: max_capacitance {attributes.get('max_capacitance')}, load {loads.get(name)}")
+            continue
+        limits[name] = float(attributes["max_capacitance"]) - float(attributes.get("capacitance", 0.0))
+        if limits[name] < 0:
+            problems.append(f"{name}: max_capacitance below the pin's own capacitance")
+    if problems or not outputs:
+        return "", problems or ["no outputs in the Liberty"]
+    output_loads = os.path.join(work, "output_loads.tsv")
+    with open(output_loads, "w") as listing:
+        listing.write("port\tlimit_load\tconstraint_load\n")
+        for name in outputs:
+            listing.write(f"{name}\t{limits[name]:.4f}\t{loads[name]:.4f}\n")
+
     environment = dict(os.environ, KIND="ports", CORNER="ss", HANDOFF_DIR=os.path.abspath(args.handoff),
-                       FLOW_DIR=os.path.abspath(args.flow), PORTS=" ".join(args.ports), PORT_TIMING=table)
+                       FLOW_DIR=os.path.abspath(args.flow), PORTS=" ".join(args.ports), PORT_TIMING=table,
+                       OUTPUT_LOADS=output_loads)
     with open(log_name, "w") as log:
         try:
             run = subprocess.run(shlex.split(command) + ["flow/handoff.tcl"], cwd=ROOT, env=environment,
@@ -757,11 +784,6 @@ def check_port_timing(args, layout):
 
     with open(table) as source:
         measured = [line.rstrip("\n").split("\t") for line in source][1:]
-    library = read_liberty(os.path.join(args.handoff, f"{DESIGN}_ss.lib"))
-    templates = {group["args"][0]: group for group in library["groups"] if group["kind"] == "lu_table_template"}
-    cell = next(group for group in library["groups"] if group["kind"] == "cell")
-    pins = liberty_pins(cell)
-    loads = read_sdc(os.path.join(args.handoff, f"{DESIGN}_func.sdc"))["loads"]
     comparisons = []
     kinds = {"setup": "setup_rising", "hold": "hold_rising", "clock_to_output_max": "rising_edge",
              "clock_to_output_min": "rising_edge"}

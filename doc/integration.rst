@@ -227,9 +227,18 @@ the OCC table and the manifest. A timer session reads ``final.odb`` with the SS 
 functional SDC and measures setup and hold at five inputs and clock-to-output at five outputs, one of each in
 every domain. The SS Liberty, read at zero slew and at the SDC's load, must agree within 2 ps. Its tables carry
 two decimals and are read between load points by linear interpolation, while a real mismatch, such as the
-driving cell left in or the uncertainty counted twice, moves an arc by 8 ps or more. On the layout of 79de138 all
-14 items passed, and the largest difference was 0.79 ps (0.76 ps on the release 0c57ac9, 21415d0 and 9503dc0).
-On the earlier
+driving cell left in or the uncertainty counted twice, moves an arc by 8 ps or more.
+
+The model writes its setup and hold tables with every output loaded to its own ``max_capacitance``, since they
+must hold for any load the chip may put there. An output's load changes the slew of the register behind it, and
+that slew reaches the paths of the ready and valid inputs. The timer therefore takes the inputs at these limits
+and the outputs at the SDC's load. On the layout of 9cc7bc7, with the SDC's 4 fF on every output, the timer put
+the setup of ``ch0_cmd_ready`` 3.88 ps below the Liberty at every clock transition from 0 to 80 ps. At the limits
+the two agree, and the item passed with 0.56 ps as its largest difference. A copy of that SS Liberty with the
+setup of ``ch0_cmd_ready`` at zero slew moved by 5 ps failed it (208.56 ps against the timer's 203.56 ps).
+
+On the layout of 79de138 all 14 items passed, and the largest difference was 0.79 ps (0.76 ps on the release
+0c57ac9, 21415d0 and 9503dc0). On the earlier
 layout of c6c6eb1 a copy of the hand-off with one pin (``fab0_awvalid``) taken out of the LEF failed in the LEF item (2865 pins against 2866) and in the
 manifest.
 

@@ -50,6 +50,21 @@ if {$::env(KIND) eq "ports"} {
     return $worst
   }
 
+  # The model's setup and hold tables must hold for any load up to each output's capacitance limit, so it times
+  # them with every output at that limit. An output's load sets the slew of the register that drives it, and
+  # that slew reaches the paths of the ready and valid inputs. The inputs are timed at the limits that the
+  # check passes in, and the outputs at the constraints' own loads.
+  set loads [open $::env(OUTPUT_LOADS)]
+  set output_loads [lrange [split [string trim [read $loads]] \n] 1 end]
+  close $loads
+  if {[llength $output_loads] != [llength [all_outputs]]} {
+    error "handoff: [llength $output_loads] output loads given for [llength [all_outputs]] outputs"
+  }
+  foreach line $output_loads {
+    lassign [split $line \t] name limit
+    set_load -pin_load $limit [get_ports $name]
+  }
+
   # Figures are taken at the clock port's edge. An input's setup constraint is the latest arrival before the
   # next edge that its worst path still meets, and its hold constraint the earliest arrival after the edge.
   set table [open $::env(PORT_TIMING) w]
@@ -69,6 +84,11 @@ if {$::env(KIND) eq "ports"} {
     }
   }
 
+  # outputs at the constraints' loads
+  foreach line $output_loads {
+    lassign [split $line \t] name limit constrained
+    set_load -pin_load $constrained [get_ports $name]
+  }
   unset_timing_derate
   foreach port $outputs {
     foreach side {max min} {
