@@ -346,12 +346,12 @@ module ilc_request_xbar
   // Read rule: a fabric read of either port waits while one of its fragments overlaps the bytes that the write
   // lacking W beats on that channel will write. The controller may hold a read of those bytes behind the write,
   // and every read presented after it on the channel, among them a read whose data a master forwards into the
-  // write. Reads of other bytes pass. Ranges are kept in 32-byte units, the write's last unit computed as it is
-  // stored.
+  // write. Reads of other bytes pass. Ranges are kept in 32-byte units.
   logic [CHANNELS-1:0][33:0] write_fragment_addr;
   logic [CHANNELS-1:0][4:0]  write_fragment_beats;
-  logic [CHANNELS-1:0][28:0] write_incomplete_first;
-  logic [CHANNELS-1:0][28:0] write_incomplete_last;
+  logic [CHANNELS-1:0][25:0] write_incomplete_block;
+  logic [CHANNELS-1:0][2:0]  write_incomplete_offset;
+  logic [CHANNELS-1:0][3:0]  write_incomplete_last;
   logic [1:0]                read_overlaps;
   logic [1:0]                read_overlap_seen;
   logic [1:0]                read_steady;
@@ -363,22 +363,26 @@ module ilc_request_xbar
     return (first ^ next) == carry;
   endfunction
 
-  // A read fragment of 1 to 8 units ends in its first 256-byte block or the next one. The two cases are compared
-  // apart, so only a 3-bit add of the offset sits ahead of the compares.
+  // Both ranges hold 1 to 8 units, so each lies in its first 256-byte block or runs into the next one. They
+  // overlap only where their first blocks are equal or adjacent, and the rest is a compare of 3-bit offsets.
+  // Wide magnitude compares would map to a ripple of over ten gates, too slow for fclk.
   function automatic logic overlaps_write(input logic [28:0] first,
                                           input logic [3:0] units,
-                                          input logic [28:0] write_first,
-                                          input logic [28:0] write_last);
-    logic [3:0] last_offset;
-    logic       reaches_write;
-    last_offset = {1'b0, first[2:0]} + units - 4'd1;
-    if (last_offset[3]) begin
-      reaches_write = write_first[28:3] <= first[28:3]
-                      || (block_after(first[28:3], write_first[28:3]) && write_first[2:0] <= last_offset[2:0]);
-    end else begin
-      reaches_write = write_first <= {first[28:3], last_offset[2:0]};
-    end
-    return first <= write_last && reaches_write;
+                                          input logic [25:0] write_block,
+                                          input logic [2:0] write_offset,
+                                          input logic [3:0] write_last);
+    logic [3:0] end_offset;
+    logic       same_block;
+    logic       read_later;
+    logic       write_later;
+    end_offset = {1'b0, first[2:0]} + units - 4'd1;
+    same_block = first[28:3] == write_block;
+    read_later = block_after(write_block, first[28:3]);
+    write_later = block_after(first[28:3], write_block);
+    return (same_block && (write_last[3] || first[2:0] <= write_last[2:0])
+            && (end_offset[3] || write_offset <= end_offset[2:0]))
+           || (read_later && write_last[3] && first[2:0] <= write_last[2:0])
+           || (write_later && end_offset[3] && write_offset <= end_offset[2:0]);
   endfunction
 
   always_comb begin
@@ -393,9 +397,10 @@ module ilc_request_xbar
       if (apply_fabric && apply_write && pending_channels[channel]) begin
         write_incomplete_port[channel] <= apply_port;
         write_incomplete_end[channel] <= write_end_beat[apply_port];
-        write_incomplete_first[channel] <= write_fragment_addr[channel][33:5];
-        write_incomplete_last[channel] <= write_fragment_addr[channel][33:5]
-                                          + 29'(write_fragment_beats[channel][4:1] - 4'd1);
+        write_incomplete_block[channel] <= write_fragment_addr[channel][33:8];
+        write_incomplete_offset[channel] <= write_fragment_addr[channel][7:5];
+        write_incomplete_last[channel] <= {1'b0, write_fragment_addr[channel][7:5]}
+                                          + write_fragment_beats[channel][4:1] - 4'd1;
       end
     end
   end
@@ -411,7 +416,8 @@ module ilc_request_xbar
               && write_incomplete[channel]
               && overlaps_write(read_request[port].fragment[index].addr[33:5],
                                 read_request[port].fragment[index].beats[4:1],
-                                write_incomplete_first[channel],
+                                write_incomplete_block[channel],
+                                write_incomplete_offset[channel],
                                 write_incomplete_last[channel])) begin
             read_overlaps[port] = 1'b1;
           end
