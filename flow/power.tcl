@@ -136,15 +136,21 @@ foreach name {VDD VSS} {
   dict set regular_straps $name [lsort -unique -index 0 -integer $ranges]
 }
 
-# A strap's copy source: the boxes of the stacks below it between two heights, that is every via, and the
-# metal pieces that the grid builder added between the vias.
+# A strap's copy source: the boxes of the stacks below it between two heights, that is every via from M2 up,
+# and the metal pieces that the grid builder added between the vias. The rails' own M1 to M2 via rows run the
+# length of the row and stay where they are.
 proc stack_boxes {net left right bottom top} {
   set found {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {$x < $left || $x > $right || $y < $bottom || $y > $top} {
+      if {[$box xMin] < $left || [$box xMax] > $right || $y < $bottom || $y >= $top} {
+        continue
+      }
+      if {[$box isVia] && [$box getBlockVia] eq "NULL"} {
+        error "power: a via of $net at [$box xMin] [$box yMin] is not a block via and cannot be copied"
+      }
+      if {[$box isVia] && [[[$box getBlockVia] getBottomLayer] getName] eq "M1"} {
         continue
       }
       if {[$box isVia] || [$box getWireShapeType] eq "DRCFILL"} {
@@ -232,3 +238,12 @@ puts "power: $added straps added at row ends"
 # Every supply shape must reach the grid.
 check_power_grid -net VDD -error_file $::env(FLOW_DIR)/power_VDD.txt
 check_power_grid -net VSS -error_file $::env(FLOW_DIR)/power_VSS.txt
+
+# The grid alone must give the router's checker nothing to report, before a cell is placed.
+drt::check_drc -output_file $::env(FLOW_DIR)/power_check.rpt
+set report [open $::env(FLOW_DIR)/power_check.rpt]
+set markers [regexp -all -line {^violation type:} [read $report]]
+close $report
+if {$markers} {
+  error "power: the grid has $markers markers of the router's checker, see power_check.rpt"
+}
