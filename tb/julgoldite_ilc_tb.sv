@@ -2353,7 +2353,8 @@ module julgoldite_ilc_tb;
       wait_quiet(3000, what);
     endtask
 
-    task test_forward_own_read();
+    // four variants, each port the writer twice, on four channels
+    task forward_variants(input bit from_block, input logic [27:0] base, input string name);
       int first_channel;
       run_limit = $realtime + 30000.0;
       channels_pressure(100, 100, 0, 64);
@@ -2362,13 +2363,23 @@ module julgoldite_ilc_tb;
       for (int variant = 0; variant < 4; variant++) begin
         int channel;
         int writer;
+        string what;
         channel = (first_channel + variant) % 4;
         writer = variant % 2;
-        add_region(4, 28'h0A00200 + 28'(16 * variant), 4, variant % 3, 4'b0001 << channel);
-        forward_behind_own_read(4, writer, $sformatf("forward_own_read, port %0d forwarding on ch%0d", writer, channel));
-        check_channel_image($sformatf("forward_own_read, variant %0d", variant));
+        what = $sformatf("%s, port %0d forwarding on ch%0d", name, writer, channel);
+        add_region(4, base + 28'(16 * variant), 4, variant % 3, 4'b0001 << channel);
+        if (from_block) begin
+          forward_from_block(4, writer, what);
+        end else begin
+          forward_behind_own_read(4, writer, what);
+        end
+        check_channel_image($sformatf("%s, variant %0d", name, variant));
       end
       disable_region(4);
+    endtask
+
+    task test_forward_own_read();
+      forward_variants(1'b0, 28'h0A00200, "forward_own_read");
     endtask
 
     // forward_block_read run
@@ -2416,21 +2427,7 @@ module julgoldite_ilc_tb;
     endtask
 
     task test_forward_block_read();
-      int first_channel;
-      run_limit = $realtime + 30000.0;
-      channels_pressure(100, 100, 0, 64);
-      masters_pressure(100, 100, 100);
-      first_channel = random_below(4);
-      for (int variant = 0; variant < 4; variant++) begin
-        int channel;
-        int writer;
-        channel = (first_channel + variant) % 4;
-        writer = variant % 2;
-        add_region(4, 28'h0A00300 + 28'(16 * variant), 4, variant % 3, 4'b0001 << channel);
-        forward_from_block(4, writer, $sformatf("forward_block_read, port %0d forwarding on ch%0d", writer, channel));
-        check_channel_image($sformatf("forward_block_read, variant %0d", variant));
-      end
-      disable_region(4);
+      forward_variants(1'b1, 28'h0A00300, "forward_block_read");
     endtask
 
     // migrate_traffic and migrate_pressure runs
