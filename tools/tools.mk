@@ -26,8 +26,10 @@ FOUR_STATE_SIMULATION = poppy sim --threads 4 -nospecify -f {files} --top {top} 
 
 # Router options and commands that OpenROAD lacks. The layout scripts run without them: they leave out the
 # option, or print that the hook's step is skipped.
-# The tree builder's skew is bounded, so that it does not trade skew for slack.
-export CLOCK_TREE_OPTIONS := -max_skew 50
+# The tree builder's skew is bounded, its own and a reserve for routing together, so that it does not trade skew
+# for slack. A bound of 50 ps makes it add levels to the fclk tree and pushes the insertion delay past 350 ps,
+# and 70 ps keeps the skew under the specification's 80 ps.
+export CLOCK_TREE_OPTIONS := -max_skew 70
 # A detailed route that has not closed in three and a half hours stops with its markers left, to be judged.
 export DETAIL_ROUTE_OPTIONS := -droute_time_limit 12600
 export ROUTED_REPAIR_HOOK := tools/hooks/routed_repair.tcl
