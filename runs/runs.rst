@@ -5,38 +5,41 @@ One line for each run that decided something. Timing is at the slow corner with 
 specification's uncertainty. Before the clock tree the clocks are ideal, so hold figures there only show
 that no path is short by itself.
 
-=====================  =======  ==================  ========  ========  =======  ========  ========  =====  ======
-Run                    Commit   Stage reached       fclk WNS  mclk WNS  TNS      Hold      Overflow  DRC    Area
-=====================  =======  ==================  ========  ========  =======  ========  ========  =====  ======
-`first placement`_     92ec9fa  detailed placement  -285 ps   +69 ps    -365 ns  -4.5 ps   0         --     21,053
-`pipelined requests`_  7689004  detailed placement  +18 ps    +49 ps    0        -0.1 ps   0         --     21,863
-`first tree`_          ebde221  clock tree          -76 ps    +9 ps     -1.2 ns  +5.8 ps   --        --     --
-`trees tuned`_         f293171  detailed route      +1.9 ps   +42 ps    0        +3.6 ps   0         1,680  23,187
-`first routed`_        3afc557  detailed route      -14.8 ps  --        --       -46.6 ps  --        0      --
-`port buffers`_        f284ff4  detailed route      +15.1 ps  --        --       -0.2 ps   0         0      --
-`scan enable tree`_    6ab98da  detailed route      +13.1 ps  --        --       -11.4 ps  0         0      --
-`shift hold ECO`_      e8d79d8  routed ECO          +13.1 ps  --        --       +4.1 ps   0         0      --
-`first whole run`_     37d7f33  whole sign-off      +18.5 ps  --        --       -47.6 ps  --        --     --
-`second whole run`_    6ab98da  whole sign-off      +13.1 ps  --        --       -11.4 ps  --        4      --
-`SRAM clock twins`_    9108781  layout sign-off     -16.9 ps  --        --       +2.0 ps   0         0      --
-`wide trunk wires`_    --       detailed route      --        --        --       --        0         2      --
-`SRAM grid straps`_    c6c6eb1  layout sign-off     +7.8 ps   --        --       +1.5 ps   0         2      --
-`third whole run`_     0951b3e  whole sign-off      +20.0 ps  --        --       +4.7 ps   2         --     --
-`gate clones`_         9503dc0  layout sign-off     +8.6 ps   --        --       +3.0 ps   1         0      --
-`clean checkout`_      21415d0  whole sign-off      +8.6 ps   --        --       +3.0 ps   1         0      --
-`grid on M8 and M9`_   --       layout sign-off     +28.2 ps  --        --       -1.7 ps   1         0      --
-`release run`_         0c57ac9  whole sign-off      +8.6 ps   --        --       +3.0 ps   1         0      --
-`replaced machine`_    fe308a2  whole sign-off      +8.6 ps   --        --       +3.0 ps   1         0      --
-`thin M8 straps`_      --       layout sign-off     +13.4 ps  --        --       -5.5 ps   2         0      --
-`M8 grid signed off`_  79de138  whole sign-off      +4.0 ps   --        --       +4.5 ps   1         0      --
-`release 1.1`_         ddac0ba  whole sign-off      +4.0 ps   --        --       +4.5 ps   1         0      --
-`capture in bench`_    85835e6  whole, stopped      --        --        --       --        --        --     --
-`release 1.2`_         0e4471a  whole sign-off      +4.0 ps   --        --       +4.5 ps   1         0      --
-`mended RTL`_          3d1abe2  routed, slack       +9.2 ps   -16.5 ps  --       --        5         0      23,519
-`ECO margin 2 ps`_     9c7c766  whole, failed       --        --        --       --        5         0      23,519
-`crossing entry`_      0525300  whole, stopped      --        --        --       --        5         0      23,519
-`frozen outline`_      9cc7bc7  whole, unfinished   +8.9 ps   +43.4 ps  --       +5.3 ps   4         0      23,519
-=====================  =======  ==================  ========  ========  =======  ========  ========  =====  ======
+=====================  =======  ==================  ========  ========  =======  ========  ========  ======  ======
+Run                    Commit   Stage reached       fclk WNS  mclk WNS  TNS      Hold      Overflow  DRC     Area
+=====================  =======  ==================  ========  ========  =======  ========  ========  ======  ======
+`first placement`_     92ec9fa  detailed placement  -285 ps   +69 ps    -365 ns  -4.5 ps   0         --      21,053
+`pipelined requests`_  7689004  detailed placement  +18 ps    +49 ps    0        -0.1 ps   0         --      21,863
+`first tree`_          ebde221  clock tree          -76 ps    +9 ps     -1.2 ns  +5.8 ps   --        --      --
+`trees tuned`_         f293171  detailed route      +1.9 ps   +42 ps    0        +3.6 ps   0         1,680   23,187
+`first routed`_        3afc557  detailed route      -14.8 ps  --        --       -46.6 ps  --        0       --
+`port buffers`_        f284ff4  detailed route      +15.1 ps  --        --       -0.2 ps   0         0       --
+`scan enable tree`_    6ab98da  detailed route      +13.1 ps  --        --       -11.4 ps  0         0       --
+`shift hold ECO`_      e8d79d8  routed ECO          +13.1 ps  --        --       +4.1 ps   0         0       --
+`first whole run`_     37d7f33  whole sign-off      +18.5 ps  --        --       -47.6 ps  --        --      --
+`second whole run`_    6ab98da  whole sign-off      +13.1 ps  --        --       -11.4 ps  --        4       --
+`SRAM clock twins`_    9108781  layout sign-off     -16.9 ps  --        --       +2.0 ps   0         0       --
+`wide trunk wires`_    --       detailed route      --        --        --       --        0         2       --
+`SRAM grid straps`_    c6c6eb1  layout sign-off     +7.8 ps   --        --       +1.5 ps   0         2       --
+`third whole run`_     0951b3e  whole sign-off      +20.0 ps  --        --       +4.7 ps   2         --      --
+`gate clones`_         9503dc0  layout sign-off     +8.6 ps   --        --       +3.0 ps   1         0       --
+`clean checkout`_      21415d0  whole sign-off      +8.6 ps   --        --       +3.0 ps   1         0       --
+`grid on M8 and M9`_   --       layout sign-off     +28.2 ps  --        --       -1.7 ps   1         0       --
+`release run`_         0c57ac9  whole sign-off      +8.6 ps   --        --       +3.0 ps   1         0       --
+`replaced machine`_    fe308a2  whole sign-off      +8.6 ps   --        --       +3.0 ps   1         0       --
+`thin M8 straps`_      --       layout sign-off     +13.4 ps  --        --       -5.5 ps   2         0       --
+`M8 grid signed off`_  79de138  whole sign-off      +4.0 ps   --        --       +4.5 ps   1         0       --
+`release 1.1`_         ddac0ba  whole sign-off      +4.0 ps   --        --       +4.5 ps   1         0       --
+`capture in bench`_    85835e6  whole, stopped      --        --        --       --        --        --      --
+`release 1.2`_         0e4471a  whole sign-off      +4.0 ps   --        --       +4.5 ps   1         0       --
+`mended RTL`_          3d1abe2  routed, slack       +9.2 ps   -16.5 ps  --       --        5         0       23,519
+`ECO margin 2 ps`_     9c7c766  whole, failed       --        --        --       --        5         0       23,519
+`crossing entry`_      0525300  whole, stopped      --        --        --       --        5         0       23,519
+`frozen outline`_      9cc7bc7  whole, unfinished   +8.9 ps   +43.4 ps  --       +5.3 ps   4         0       23,519
+`row-end copies`_      b58cb07  detailed route      +4.5 ps   --        --       +10.0 ps  15        73,836  23,601
+`row-end straps`_      4099ebc  whole sign-off      +0.9 ps   +36.5 ps  --       +2.4 ps   1         0       23,601
+`tree bound 70 ps`_    34c1269  routed ECO          +4.4 ps   --        --       +3.5 ps   2         0       23,601
+=====================  =======  ==================  ========  ========  =======  ========  ========  ======  ======
 
 Area is the synthesized cell area with the eight SRAMs, in um2. Overflow is the router's global-route overflow
 at placement, or at the global route once there is one. Behind the tree, WNS and hold are those of the global
@@ -53,7 +56,8 @@ synthesis of fe308a2, at four threads a stage, judged by ``signoff run --only`` 
 routing and electrical, and its overflow figure is that of its global route stage. The run of 79de138 is
 ``make signoff`` in a fresh worktree, whose grid is that of the thin M8 straps. The release runs of 85835e6 and
 0e4471a read the build of 79de138, and the first was stopped after its gate-level check failed on the
-capture run of the main bench.
+capture run of the main bench. The layout of 34c1269 gives the flow's own figures on extracted wires after its
+ECO stage, setup in the functional mode and hold in shift, since no sign-off run has read it.
 
 RTL freeze
 ----------
@@ -90,4 +94,7 @@ RTL. Later RTL changes need a reason from a report, a review or a failing test.
 .. _ECO margin 2 ps: rtl_mends.rst#layout
 .. _crossing entry: rtl_mends.rst#layout
 .. _frozen outline: rtl_mends.rst#sign-off
+.. _row-end copies: row_end_straps.rst#layout
+.. _row-end straps: row_end_straps.rst#sign-off
+.. _tree bound 70 ps: row_end_straps.rst#layout-of-34c1269
 
