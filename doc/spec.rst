@@ -897,7 +897,9 @@ Three things bring ``fclk`` within the limit on the routed layout (``runs/gate_c
 - A leaf that takes an SRAM read clock pin (25 fF, as much as some fifty registers) gets its buffer two sizes up,
   since the pin joins the leaf after the tree is built.
 
-The trees use strong buffers in the fast flavour, with clock wire priced at M5's resistance.
+The trees use strong buffers in the fast flavour, with clock wire priced at M5's resistance. The tree builder's
+skew bound, which includes its reserve for routing, is 70 ps. A tighter bound made it add levels to balance
+``fclk`` more closely, and the insertion delay then rose past the limit.
 
 Power grid
 ----------
