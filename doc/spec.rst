@@ -286,14 +286,15 @@ while that data depended on a read queued behind a second write on the same chan
 a part in this too, which the interface document states.
 
 A read rule covers the other half of that case. The controller may hold a read of a write's bytes until the
-write's data arrive, and every read presented after it on the channel then waits too. So a fabric read of
-either port is not granted while one of its fragments overlaps the bytes of the incomplete write on that channel.
-For example, port 0 writes A cut-through and holds its W beat until its read of B on the same channel returns. If
-a read of A from either port were presented before port 0's read of B, the channel would stop. Reads of other
-bytes, even in the same granule, pass. The crossbar keeps the first and last 32-byte unit of each channel's
-incomplete write fragment, the last one computed as the write is granted, and compares the unit range of each
-read fragment with it. The compare is registered, so a new read head waits one cycle when one of its channels
-carries such a write.
+write's data arrive, and every read presented after it on the channel then waits too. So a fabric read of either
+port is not granted while one of its fragments overlaps the bytes of the incomplete write on that channel. For
+example, port 0 writes A cut-through and holds its W beat until its read of B on the same channel returns. If a
+read of A from either port were presented before port 0's read of B, the channel would stop. Reads of other bytes,
+even in the same granule, pass. For each channel's incomplete write fragment the crossbar keeps its first 256-byte
+block of channel space and the offsets of its first and last 32-byte unit from the start of that block. A fragment
+holds at most eight units, so a read and the write can meet only where their first blocks are equal or adjacent,
+and the rest is a compare of 3-bit offsets, with no wide magnitude compare in the path. The compare is registered,
+so a new read head waits one cycle when one of its channels carries such a write.
 
 From the start of a drain to the end of a migration, fabric writes are store-and-forward. A write is granted only
 once all its W beats sit in the port's write buffer. Otherwise a cut-through write whose data depend on a held read
