@@ -169,6 +169,7 @@ mclk insertion, skew at SS                    263.9 ps, 29.7 ps               25
 capture against functional latency (SS, FF)   2.4 ps, 14.8 ps                 8.7 ps, 6.8 ps
 SLVT share of instances                       17.9% of 162,600                15.1% of 163,048
 OCC pulses, scan flush, four-state outputs    130, 16, 50 of as many          130, 16, 50 of as many
+hand-off checks, largest port difference      14 of 14, 0.65 ps               14 of 14, 0.56 ps
 ============================================  ==============================  ==============================
 
 The whole sign-off run has not been run on this layout, because the one above held the machine's memory and
