@@ -118,7 +118,7 @@ Sign-off
 
 ``signoff run signoff/julgoldite_ilc.toml -j 10 --record`` ran on the layout of 4099ebc from 04:36 on 2026-12-26,
 in a checkout of d3f76be, whose commits after 4099ebc change only the form of the testbench's forwarding
-routines and documents. Its lines so far::
+routines and documents, and ended at 09:15 after 4 hours 39 minutes. Its last lines::
 
   PASS  lvs          7 of 7 items passed, 2690 s
   PASS  gatesim      24 of 24 items passed, 3767 s
@@ -128,6 +128,14 @@ routines and documents. Its lines so far::
   PASS  mutants      2 of 2 items passed, 3965 s
   PASS  power        6 of 6 items passed, 4150 s
   PASS  ir           2 of 2 items passed, 4528 s
+  PASS  routing      6 of 6 items passed, 15492 s
+  PASS  exceptions   3 of 3 items passed, 16175 s
+  PASS  clocks       27 of 27 items passed, 16182 s
+  PASS  sdc          32 of 32 items passed, 16207 s
+  PASS  constrained  26 of 26 items passed, 16736 s
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   record       24 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS julgoldite_ilc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The static drop is 1.76% on VDD and 1.70% on VSS at 134 mW, against 3.08% and 2.38% on 9cc7bc7. The worst VDD
 node now lies at (114.8, 68.9 um), at the west end of the rows beside bank 1's first SRAM, and the west rows
@@ -149,8 +157,10 @@ The worst setup path runs from ``fab0_wvalid`` into the enable of a write slot's
 (``u_port0.g_slot[14].u_slot_gate.u_cell_clone50``), the same family that led at global route, and the worst
 shift hold path at FF from ``u_station.station_message[78]`` into a region descriptor register.
 
-Routing, exceptions, clocks, constrained, sdc and goals were still running at 06:15, the exception audits of the
-three modes at SS among them.
+The exceptions cover 115,320 endpoints, and their audits at SS took over three hours. The routing check started
+no new strip between 05:39 and 08:33, while the audits ran, and went on when the first audit ended. The clock pin slew at TT
+is 45.8 ps against 60 ps. The run renewed ``runs/signoff.csv``. Since the project's clock report failed on this
+layout, the run does not sign the design off.
 
 Layout of 34c1269
 -----------------
