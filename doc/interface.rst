@@ -301,8 +301,8 @@ The controller attached to a channel port must:
 The third and fourth rules prevent a deadlock with a fabric master that forwards read data into the data of an
 earlier write on the same channel. The block presents no read, from either port, whose bytes overlap those of
 such a write until the write's data are all inside the block. A master that forwards must still not take the
-forwarded read from the bytes of the write itself, nor send it on the write's port behind a read of those bytes,
-because the forwarded read would then wait for the write.
+forwarded read from the bytes of the write itself, nor send it on either port behind a read of those bytes,
+because a port's reads are granted in order and the forwarded read would then wait for the write.
 
 Configuration ring
 ==================

@@ -294,7 +294,10 @@ even in the same granule, pass. For each channel's incomplete write fragment the
 block of channel space and the offsets of its first and last 32-byte unit from the start of that block. A fragment
 holds at most eight units, so a read and the write can meet only where their first blocks are equal or adjacent,
 and the rest is a compare of 3-bit offsets, with no wide magnitude compare in the path. The compare is registered,
-so a new read head waits one cycle when one of its channels carries such a write.
+so a new read head waits one cycle when one of its channels carries such a write. Because each port's reads are
+granted in order, a held read also holds every later read of its port, on any channel. A forwarding master must
+therefore not queue its forwarded read behind a read of the write's bytes on either port, as the interface
+document states.
 
 From the start of a drain to the end of a migration, fabric writes are store-and-forward. A write is granted only
 once all its W beats sit in the port's write buffer. Otherwise a cut-through write whose data depend on a held read

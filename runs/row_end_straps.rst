@@ -11,8 +11,8 @@ Causes and fixes
 *The writing port's own read (D8).* The crossbar's read rule held only the other port's reads of an incomplete
 cut-through write. A master behind the writing port could still put a read of the write's bytes on the channel
 ahead of the read that supplies the write's data, and the controller may hold the first behind the write, so
-both hung. The rule now holds the reads of both ports. Holding a read of the writing port loses nothing, since a
-forwarded read queued behind it deadlocks whether it is held or not.
+both hung. The rule now holds the reads of both ports. A held read also holds the later reads of its port on every
+channel, so a forwarded read must not be queued behind a read of the write's bytes on either port.
 
 *Whole-block compare (D9).* The rule compared 256-byte blocks of channel space, so the crossbar itself held a
 forwarded read of other bytes of the write's block, which the controller rules let pass, and the write never got
