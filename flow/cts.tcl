@@ -139,20 +139,35 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set registers {}
 set twin_count 0
+set sram_leaves {}
+set leaf_room 40
+set reach [expr {15 * [$block getDbUnitsPerMicron]}]
 foreach {pin root} $macro_clocks {
   if {![dict exists $registers $root]} {
     dict set registers $root [tree_registers $root]
   }
 
-  # Of the twenty nearest registers, the one whose clock comes earliest, since the pin's own wire comes on top.
+  # Of the twenty nearest registers on leaves with room, the one whose clock comes earliest, since the pin's own
+  # wire comes on top. A leaf has room for an SRAM pin while it drives at most 40 registers and no other SRAM pin.
+  # Two read clock pins on one leaf of 62 registers, or one on a leaf of 64, slowed the edge at TT to 69 ps.
   lassign [$pin getAvgXY] found pin_x pin_y
   set nearest {}
   foreach {register net} [dict get $registers $root] {
     lassign [$register getLocation] x y
     lappend nearest [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $register $net]
   }
+  set candidates {}
+  foreach candidate [lsort -integer -index 0 $nearest] {
+    lassign $candidate distance register net
+    if {[llength $candidates] == 20 || ([llength $candidates] && $distance > $reach)} {
+      break
+    }
+    if {![dict exists $sram_leaves $net] && [llength [$net getITerms]] <= $leaf_room + 1} {
+      lappend candidates $candidate
+    }
+  }
   set best ""
-  foreach candidate [lrange [lsort -integer -index 0 $nearest] 0 19] {
+  foreach candidate $candidates {
     lassign $candidate distance register net
     set arrival [get_property [get_pins "[$register getName]/CLK"] arrival_max_rise]
     if {$best eq "" || $arrival < $best_arrival} {
@@ -166,7 +181,7 @@ foreach {pin root} $macro_clocks {
     }
   }
   set sram_name [[$pin getInst] getName]/[[$pin getMTerm] getName]
-  set far [expr {$best_distance > 15 * [$block getDbUnitsPerMicron]}]
+  set far [expr {$best_distance > $reach}]
   if {$far && $leaf ne "NULL" && [string match BUF* [[$leaf getMaster] getName]]} {
     set twin [odb::dbInst_create $block [$leaf getMaster] "sram_clock_buffer_[incr twin_count]"]
     set twin_net [odb::dbNet_create $block "[$twin getName]_net"]
@@ -179,6 +194,7 @@ foreach {pin root} $macro_clocks {
     set driver "[$twin getName], a twin of [$leaf getName]"
   } else {
     $pin connect $best
+    dict set sram_leaves $best 1
 
     # A read clock pin loads its leaf like some fifty registers (25 fF), and on the eight leaves that took one the
     # edge at TT reached 61 ps against 41 ps on any other leaf. Their buffer goes two sizes up.
