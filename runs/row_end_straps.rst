@@ -182,5 +182,4 @@ OCC pulses, scan flush, four-state outputs    130, 16, 50 of as many          13
 hand-off checks, largest port difference      14 of 14, 0.65 ps               14 of 14, 0.56 ps
 ============================================  ==============================  ==============================
 
-The whole sign-off run has not been run on this layout, because the one above held the machine's memory and
-took most of the time left. It is the next run.
+The whole sign-off run on this layout failed on the clock pin slew at TT alone (``sram_leaves.rst``).
