@@ -40,6 +40,7 @@ Run                    Commit   Stage reached       fclk WNS  mclk WNS  TNS     
 `row-end straps`_      4099ebc  whole sign-off      +0.9 ps   +36.5 ps  --       +2.4 ps   1         0       23,601
 `tree bound 70 ps`_    34c1269  routed ECO          +4.4 ps   --        --       +3.5 ps   2         0       23,601
 `slew at SRAM pins`_   34c1269  whole, failed       +8.2 ps   --        --       +2.9 ps   2         0       23,601
+`SRAM leaf room`_      fbb9c50  routed ECO          +5.2 ps   --        --       +2.0 ps   1         0       23,601
 =====================  =======  ==================  ========  ========  =======  ========  ========  ======  ======
 
 Area is the synthesized cell area with the eight SRAMs, in um2. Overflow is the router's global-route overflow
@@ -59,7 +60,7 @@ routing and electrical, and its overflow figure is that of its global route stag
 0e4471a read the build of 79de138, and the first was stopped after its gate-level check failed on the
 capture run of the main bench. The first row of 34c1269 gives the flow's own figures on extracted wires after its
 ECO stage, setup in the functional mode and hold in shift, and the second those of its whole sign-off run, which
-failed on the clock pin slew at TT alone.
+failed on the clock pin slew at TT alone. The row of fbb9c50 gives the flow's own figures, as the first.
 
 RTL freeze
 ----------
@@ -100,3 +101,4 @@ RTL. Later RTL changes need a reason from a report, a review or a failing test.
 .. _row-end straps: row_end_straps.rst#sign-off
 .. _tree bound 70 ps: row_end_straps.rst#layout-of-34c1269
 .. _slew at SRAM pins: sram_leaves.rst#sign-off-of-34c1269
+.. _SRAM leaf room: sram_leaves.rst#layout-of-fbb9c50

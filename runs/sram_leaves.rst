@@ -61,3 +61,34 @@ An SRAM clock pin now joins only a leaf that drives at most 40 registers and no 
 the twenty nearest such registers within 15 um once one is found (fbb9c50). On the layout of 34c1269 such
 registers lie 2.5 to 11.7 um from each read clock pin. Leaves of 28 to 34 registers that took one read clock pin
 in that layout reached 32.2 to 39.5 ps at TT.
+
+Layout of fbb9c50
+-----------------
+
+``make gds`` at fbb9c50 started again at the clock tree stage from the placement of 34c1269. The SRAM read clock
+pins joined leaves of 23 to 40 registers, 5.6 to 13.4 um from their neighbours, one pin a leaf. The tree builder
+gave the same trees (its report is unchanged), and the setup slack on placement wires behind them was -16.5 ps
+against -43.4 ps. Global route ended with an overflow of 1 and setup at +2.2 ps, and detailed routing with no marker. On extracted
+wires the routed setup was -4.4 ps and the setup ECO took it to +5.2 ps. Shift hold at FF was -2.4 ps, and 14
+delay cells took it to +2.0 ps.
+
+A scratch timing session with the TT libraries on the ECO stage's extracted wires read at most 45.3 ps at a
+register clock pin, on a leaf without an SRAM pin, and 60.7 ps at the clock gate named above.
+
+============================================  ==============================  ==============================
+Figure                                        34c1269                         fbb9c50
+============================================  ==============================  ==============================
+setup after the tree (placement wires, SS)    -43.4 ps                        -16.5 ps
+global route: setup, overflow                 +0.1 ps, 2                      +2.2 ps, 1
+routed setup, before and after the ECO        -4.6 ps, +4.4 ps                -4.4 ps, +5.2 ps
+shift hold at FF, before and after the ECO    +1.5 ps, +3.5 ps                -2.4 ps, +2.0 ps
+register clock pin slew at TT                 69.4 ps (sign-off)              45.3 ps (scratch session)
+fclk insertion, skew at SS                    333.5 ps, 35.3 ps               335.0 ps, 36.6 ps
+mclk insertion, skew at SS                    253.3 ps, 35.4 ps               256.4 ps, 40.5 ps
+capture against functional latency (SS, FF)   8.7 ps, 6.8 ps                  8.1 ps, 7.2 ps
+SLVT share of instances                       15.1% of 163,048                15.1% of 162,752
+OCC pulses, scan flush, four-state outputs    130, 16, 50 of as many          130, 16, 50 of as many
+hand-off checks, largest port difference      14 of 14, 0.56 ps               14 of 14, 0.61 ps
+============================================  ==============================  ==============================
+
+No whole sign-off run has read this layout.
