@@ -91,4 +91,5 @@ OCC pulses, scan flush, four-state outputs    130, 16, 50 of as many          13
 hand-off checks, largest port difference      14 of 14, 0.56 ps               14 of 14, 0.61 ps
 ============================================  ==============================  ==============================
 
-No whole sign-off run has read this layout.
+No whole sign-off run has read this layout. ``signoff run --only clocks`` on it, started at 15:20, was stopped
+at 16:02 without a verdict, since that check also waits for the exception audits, which take about three hours.
